@@ -1,0 +1,229 @@
+Torun-IQ implementation plan
+============================
+
+Torun-IQ is the integer issue queue of a four-thread server core, built as one
+flat block (``torun_iq``) in the ASAP7 kit for a core clock of 850 MHz
+(1.176 ns) at the slow corner (SS, 0.63 V, 100 C). It holds ``ENTRIES``
+micro-ops (64 planned) in flops, keeps their 46-bit payloads in sixteen
+``fakeregfile_32x46`` macros and contains the droop sensor macro
+``droop_sensor``. The behaviour at the ports and registers is given in the
+Torun-IQ interface specification. This plan gives the structure, the
+floorplan, the clocking and the budgets from which the implementation is
+built.
+
+Units
+-----
+
+============== ===============================================================
+Module         Function
+============== ===============================================================
+torun_iq       top: ports and instances only
+iq_entry_array the entries: valid, thread, port, result class, tags, ready and
+               speculative bits, payload pointer (bank and row), reorder-buffer
+               index; the 2 x ENTRIES x 6 wakeup comparators; flush compare
+iq_age_matrix  one older-than bit for each pair of entries, set at dispatch;
+               the oldest ready request of each port
+iq_select      requests, throttle mask, port 1 rule, grant, destination-tag
+               mux, issue buses, load-cancel kill, payload read address
+iq_dispatch    dispatch register, bank steering, catch over the tag history,
+               flush of the lanes in WR, entry and payload write
+iq_credit      free entries and rows, reservations, credit grant, expiry,
+               quota check, stall
+iq_quota       interval timer, stall and peak counts, quota moves
+iq_payload     the sixteen ``payload_ram`` instances, write fan-out and
+               per-port bank select
+iq_issue       issue and issued-tag registers
+iq_regs        core-domain registers and the core side of the ring handshake
+ring_node      ring-domain packet decode, twelve-cycle forwarding, ring side of
+               the handshake
+iq_throttle    alarm register and the two-port limit
+payload_ram    wrapper of the payload macro, with its clock gates
+clock_gate     wrapper of the kit's ICG cell
+sync_2ff       two-flop synchronizer
+reset_sync     reset synchronizer
+droop_sensor   black-box stub of the sensor
+============== ===============================================================
+
+Payload storage
+---------------
+
+Each micro-op's payload is written once and read once, after select. The
+queue can write four payloads and read four in every cycle. Rather than a
+4-write, 4-read array, it is split into four write banks of 32 rows, each
+copied once for every issue port: copy (b, p) is written with bank b's lane
+and read by port p only. This gives sixteen 1R1W macros of 32 x 46 bits.
+Arrivals go to banks in strict round-robin order, so the micro-ops of one
+cycle always go to different banks. An entry keeps the bank and row of its
+payload, which are allocated separately from the entry, so that all 128 rows
+serve at most 80 entries and a bank fills only when 32 micro-ops wait in it.
+
+The read address is driven in the select cycle from the grant, the macro
+registers it at the end of that cycle, and the bank of each port is selected
+in the next cycle into the issue register. The macro model of the kit is
+replaced by the project's own, because the kit's ORs each write into the old
+word, ignores the mask and does not compile.
+
+Wakeup and select
+-----------------
+
+The wakeup-select loop closes in one cycle: ready flops, request, age-matrix
+grant, destination-tag mux, broadcast to every source, compare and the ready
+flop again. Load wakeups arrive late (765 ps), so each load tag is predecoded
+at the south edge into two one-hot nibbles and carried on a trunk over the
+array. Each source picks its own match with its stored tag as the select, and
+the raw match ends in a speculative flop, one per load bus. The speculative
+bits count as ready in the next cycle's request and are merged, or cleared by
+a cancel, at the end of that cycle. The load path therefore holds no merge or
+cancel gate, and the cancel reaches only gates next to the registers: the
+ready merge, the kill of a pick, the suppression of its broadcast and the
+valid bits of the issue and issued-tag registers.
+
+Allocation and credits
+----------------------
+
+Credits are reservations of an entry and of a row of the bank that the
+corresponding arrival will use. Because arrivals take banks in the same
+round-robin order in which credits reserve them, every micro-op that rename
+sends finds an entry and a row. Micro-ops in the dispatch register are
+counted until they are written or dropped. Unspent credits of a thread expire
+after 16 quiet cycles, so that an idle thread does not hold entries after its
+quota falls.
+
+Clocks and resets
+-----------------
+
+=========== ========= ============================================================
+Clock       Period    Use
+=========== ========= ============================================================
+``clk``     1.176 ns  the queue, the registers, the sensor
+``ring_clk``4.0 ns    the ring node; asynchronous to ``clk``
+=========== ========= ============================================================
+
+In scan shift both clocks run at 10 ns. The two domains meet only in the ring
+handshake: the request crosses to ``clk`` through ``sync_2ff`` with the
+address and data held in ring-side registers, and the acknowledge crosses
+back through ``sync_2ff`` with the read data held in core-side registers. The
+core reset reaches the ring side through ``sync_2ff``. Each crossing and each
+reset pin is bounded by one core period (``set_max_delay``), with no hold
+check.
+
+Both resets are synchronized in their own domain by ``reset_sync`` and act
+synchronously, because the kit's scan flops have no asynchronous reset. The
+internal reset therefore follows its pin by two edges, and each clock must run
+during reset.
+
+Clock gates are ICG cells behind ``clock_gate``, with their test enable on
+``scan_en``. The static fields of each entry are gated per entry, and the
+age-matrix rows, the counters, the payload write registers and the issue
+registers are gated too. Each payload macro's read clock is gated by its read
+enable and its write clock by its write enable. The macros' clock pins are
+taken off the macro tree and balanced with the register tree.
+
+Full scan uses the kit's SDFH flops, whose only output is inverted, so the
+chains invert. There are eight chains on ``clk`` and one on ``ring_clk``,
+never mixed, stitched by location after the first global placement. No chain
+ends on a synchronizer's first stage.
+
+Timing budgets
+--------------
+
+The core period is 1,176 ps, with 35 ps of setup uncertainty and 5% derates on
+cells and nets, early and late. Port budgets count from the mean clock arrival
+at the registers.
+
+=============================================== ==================================
+Path                                            Budget
+=============================================== ==================================
+``load_wake_*`` pin to speculative flops        1,176 - 765 - 35 = 376 ps, less
+                                                setup, clock derate and the port
+                                                registers' offset from the mean
+                                                arrival: about 330 ps
+``load_cancel`` pin to ready, kill and issue    the same, about 330 ps
+valid registers
+wakeup-select loop, ready flop to ready flop    about 1,050 ps
+grant to payload read address at the macro      within the select cycle
+macro read (218 ps typical, 10% derated) to     within the read cycle
+issue register
+issue register to ``issue_*`` pins              1,176 - 470 - 35 = 671 ps
+issued-tag register to ``issued_tag*`` pins     1,176 - 765 - 35 = 376 ps, about
+                                                370 ps after the clock-to-output
+dispatch pins to dispatch register              1,176 - 530 = 646 ps
+flush pins to flush register                    1,176 - 590 = 586 ps
+credit register to ``credit_count`` pins        1,176 - 590 = 586 ps
+ring pins to ring registers and back            2,000 ps of the 4,000 ps period
+=============================================== ==================================
+
+Placed timing at the slow corner, with scan flops, clock gates, derates and
+uncertainty, must come within about 5% of the period (worst slack no worse
+than about -59 ps) before routing starts.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 with the long edges north and south,
+sized at the first synthesis for 48% utilization, counting cells and macros
+over the core. The low utilization leaves room for the broadcast wiring: six
+tag buses of 8 bits (plus valid) reach 2 x ENTRIES comparators spread over
+the whole array.
+
+With about 50,000 cells (about 6,100 um2 with scan flops), sixteen macros of
+6.08 x 16.8 um (1,634 um2) and the sensor with its halo (about 14 x 12 um),
+the core is about 16,400 um2, or about 162 x 101 um. The figures of the
+synthesized netlist replace these estimates in the floorplan script, which
+computes the outline from the netlist's area.
+
+================ ==============================================================
+Region           Contents
+================ ==============================================================
+north band       dispatch register, bank steering, credit and quota logic,
+                 flush registers, their pins
+middle           entry array and wakeup comparators, with the age matrix and
+                 select in its southern half
+south band       the sixteen payload macros in four groups, one group per
+                 issue port under its port's pins; issue registers beside each
+                 group
+south centre     a gap between the port groups for the load-wakeup and
+                 issued-tag pins, the load predecode and the wakeup trunk
+west band        ring node, handshake, core-domain registers, scan pins
+================ ==============================================================
+
+The macros keep R0 or MY, so that their M4 pins stay horizontal. They stand
+back to back in pairs with their pin edges facing routing channels. The
+sensor's centre is placed at one third of the die width from the west edge
+and at half the height, inside the entry array, with a 2 um hard placement
+halo and M1 to M4 blocked over its body. Signals, the wakeup trunk included,
+cross it on M5 and above. Pins are on M5 and M7 on the north and south edges
+and on M4 and M6 on the west edge. Signals use M1 to M7, and power uses M8 and
+M9 and, for straps only, M1, M2 and M5 to M7.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows. Straps run on M5 (vertical) and M6
+(horizontal) over the array and over the macros' M4 supply pins, with at least
+two M5 straps per rail across each macro. M7 carries vertical straps at a
+coarse pitch, because M6 and M8 are both horizontal and need M7 between them.
+A mesh on M8 and M9 feeds the block from above. Each rail of the sensor gets
+an M6 strap along its north edge, stitched to its M4 pins by M5 stubs about
+every 0.5 um.
+
+The static drop must stay within 2% of the supply on each rail. Sign-off adds
+1.2 mW for each payload macro and 1.5 mW for the sensor to what their Liberty
+states. The sensor's Liberty states no power, so it counts exactly 1.5 mW. The
+payload macro's Liberty gives 1.345 pJ on every edge of each clock pin, about
+2.3 mW for each running clock pin at 850 MHz, so a macro counts up to about
+5.8 mW, and the south band's grid is designed for that. Gating the macro
+clocks by their enables keeps the average well below it. When this block is
+instanced in a core, the core's own grid adds its drop to this block's, so the
+2% is the share of this level and the level above must budget its own.
+
+Verification
+------------
+
+The interface specification and a cycle-accurate reference model come before
+the RTL. The self-checking top-level testbench compares every output bit of
+the design with the model in every cycle. Its runs are listed in the
+testbench's own section of the README. The sustained workload measures the
+issue rate and gives the activity for power. Sign-off is the ``signoff``
+command on ``torun_iq`` in the ``func`` and ``shift`` modes at the SS, TT and
+FF corners.
