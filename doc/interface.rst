@@ -336,7 +336,9 @@ show at most two valid micro-ops from cycle A+3 on. A throttled port's
 requesters wait. A bus reservation made by a three-cycle pick stands even if
 port 1 is not allowed in the reserved cycle.
 
-The sensor's ``threshold`` input is driven by the THRESHOLD register.
+The sensor's ``threshold`` input is driven by the THRESHOLD register. The
+sensor raises ``alarm`` 250 ps after a rising edge of ``clk`` when the supply
+that it measures, as a 6-bit code, is below the threshold code at that edge.
 
 Quota unit
 ----------

@@ -66,6 +66,13 @@ word, ignores the mask and does not compile.
 Wakeup and select
 -----------------
 
+The scheduler follows the segmented scheduler of the proAptiv core overview
+presentation (section "proAptiv Instruction Issue - Segmented Scheduler"):
+age-priority picking with one age vector per entry in a non-shifting queue,
+and operands and payload read after scheduling. Wakeup is by encoded tag, the
+first of the techniques that the section "proAptiv Instruction Issue -
+Transitive Wakeup" lists, with wakeup, pick and tag mux in one cycle.
+
 The wakeup-select loop closes in one cycle: ready flops, request, age-matrix
 grant, destination-tag mux, broadcast to every source, compare and the ready
 flop again. Load wakeups arrive late (765 ps), so each load tag is predecoded
