@@ -346,7 +346,8 @@ Quota unit
 The quota unit runs in intervals of INTERVAL cycles. The first interval starts
 in the first cycle out of reset, and after a write of INTERVAL a new interval
 starts in the cycle after the write, with the counts of the interval in
-progress discarded. During an interval it counts for each thread the
+progress discarded. This holds for a write in the last cycle of an interval
+too: that interval is neither copied nor followed by a move. During an interval it counts for each thread the
 stall cycles and the peak of ``occupancy[t]`` seen at the start of each cycle.
 At the end of the last cycle L of an interval it copies the counts to STALLS
 and PEAK, and clears them for the next interval. At the end of cycle L+1 it
@@ -444,8 +445,10 @@ Resets
 ------
 
 Each reset is synchronized in its own domain and then acts synchronously.
-``rst_n`` must stay low for at least four ``clk`` cycles and ``ring_rst_n`` for
-at least four ``ring_clk`` cycles, with both clocks running. The internal reset
+``rst_n`` must stay low for at least eight ``clk`` cycles and ``ring_rst_n``
+for at least four ``ring_clk`` cycles, with both clocks running. Eight core
+cycles are more than two ring cycles, so the ring side always sees a core
+reset. The internal reset
 follows its pin by two rising edges of its clock when asserted and when
 released. While a domain is in internal reset no port of that domain accepts a
 transfer and its outputs are at their reset values.
