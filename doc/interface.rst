@@ -416,6 +416,7 @@ value. All other bytes leave as they came.
 
 Access. For a packet addressed to this node, the access is carried out if the
 address names a register that allows it and the core domain is out of reset.
+An access that is not carried out raises no request.
 A read is requested when the address byte is in, and a write when the last
 data byte is in. The request crosses to ``clk`` as a four-phase handshake: the
 ring side raises its request, the core side performs the access and raises its
@@ -428,18 +429,26 @@ Timing. Counting ring cycles from the command byte at the pins (cycle 0), a
 write's request rises at the end of cycle 6 and a read's at the end of cycle 2.
 In simulation, where a synchronizer takes exactly two edges, the core performs
 the access at the third rising edge of ``clk`` strictly after the ring edge
-that raised the request, and a write is seen by the core logic from the cycle after that
-edge. In silicon a synchronizer may take one edge more. The command byte leaves
+that raised the request, and a write is seen by the core logic from the cycle
+after that edge. In silicon a synchronizer may take one edge more. The command byte leaves
 with the acknowledge only if the ring side has seen the acknowledge by the end
 of ring cycle 11, which at the specified clock rates leaves several cycles to
 spare.
 
-Spacing. A frame bit is never sent within six ring cycles of the one before.
+Spacing. Two frame bits are at least six ring cycles apart.
 Consecutive packets addressed to this node start at least eight ring cycles
 apart, because a four-phase handshake takes up to eight ring cycles. A request
 that can't be raised by the end of ring cycle 6, because the handshake before
 it has not ended, is dropped: the access is not carried out and is not
-acknowledged.
+acknowledged. A request that waits for the handshake before it rises at the
+end of the ring cycle in which the ring side sees the acknowledge low through
+its synchronizer. A request that falls due while the ring side sees the core
+reset waits in the same way, up to the end of cycle 6. Once the ring side sees
+the core reset, it sets no acknowledge bit that it has not yet sent, even for
+an access that the core carried out, because the reset clears the register.
+After a core reset the core side performs no access until it has seen the
+request low, so a request left high across the reset is never carried out
+later.
 
 Resets
 ------
@@ -451,7 +460,8 @@ cycles are more than two ring cycles, so the ring side always sees a core
 reset. The internal reset
 follows its pin by two rising edges of its clock when asserted and when
 released. While a domain is in internal reset no port of that domain accepts a
-transfer and its outputs are at their reset values.
+transfer, and its outputs are at their reset values from the cycle after the
+first edge of the internal reset until the domain leaves reset.
 
 Core reset alone. While the core domain is in reset every entry is empty, no
 credits are granted (``credit_count`` is 0), every unspent credit is dropped at
@@ -464,8 +474,8 @@ addressed to this node leave unacknowledged and unchanged except for the node
 number. The first credits after the core reset ends are granted in the first
 cycle out of reset and shown in the cycle after.
 
-Ring reset alone. While the ring domain is in reset ``ring_out_data`` and
-``ring_out_frame`` are 0, incoming bytes are discarded and the bytes in flight
+Ring reset alone. From the cycle after the first edge of the ring domain's
+internal reset until it ends, ``ring_out_data`` and ``ring_out_frame`` are 0, incoming bytes are discarded and the bytes in flight
 are lost. A pending request is withdrawn. A write whose request was already
 seen by the core may have been carried out, and its packet is lost either way.
 The core domain runs on, and its registers keep their values. The first byte
