@@ -1,0 +1,288 @@
+module iq_dispatch
+  import iq_pkg::*;
+#(
+  parameter int ENTRIES = 64
+) (
+  input  logic                                          clk,
+  input  logic                                          reset,
+  input  logic                                          scan_en,
+
+  // north pins
+  input  logic [LANES-1:0]                              disp_valid,
+  input  logic [LANES-1:0][1:0]                         disp_thread,
+  input  logic [LANES-1:0][1:0]                         disp_port,
+  input  logic [LANES-1:0][TAG_BITS-1:0]                disp_src1_tag,
+  input  logic [LANES-1:0]                              disp_src1_ready,
+  input  logic [LANES-1:0][TAG_BITS-1:0]                disp_src2_tag,
+  input  logic [LANES-1:0]                              disp_src2_ready,
+  input  logic [LANES-1:0][TAG_BITS-1:0]                disp_dest_tag,
+  input  logic [LANES-1:0][PAYLOAD_BITS-1:0]            disp_payload,
+  input  logic [THREADS-1:0]                            flush_valid,
+  input  logic [THREADS-1:0][ROB_BITS-1:0]              flush_rob,
+
+  // tag history sources
+  input  logic [LOAD_BUSES-1:0]                         load_wake_valid,
+  input  logic [LOAD_BUSES-1:0][TAG_BITS-1:0]           load_wake_tag,
+  input  logic [LOAD_BUSES-1:0]                         load_cancel,
+  input  logic [PORTS-1:0]                              issued_valid,
+  input  logic [PORTS-1:0][TAG_BITS-1:0]                issued_tag,
+
+  // free entries and rows
+  input  logic [ENTRIES-1:0]                            allocatable,
+  input  logic [BANKS-1:0][ROWS-1:0]                    released_rows,
+  input  logic [PORTS-1:0]                              read_valid,
+  input  logic [PORTS-1:0][1:0]                         read_bank,
+  input  logic [PORTS-1:0][ROW_BITS-1:0]                read_row,
+
+  // entry write
+  output logic [ENTRIES-1:0]                            write,
+  output logic [ENTRIES-1:0][1:0]                       write_lane,
+  output logic [LANES-1:0][1:0]                         lane_thread,
+  output logic [LANES-1:0][1:0]                         lane_port,
+  output logic [LANES-1:0][1:0]                         lane_class,
+  output logic [LANES-1:0][TAG_BITS-1:0]                lane_dest,
+  output logic [LANES-1:0][SOURCES-1:0][TAG_BITS-1:0]   lane_source_tag,
+  output logic [LANES-1:0][SOURCES-1:0]                 lane_ready,
+  output logic [LANES-1:0][SOURCES-1:0][LOAD_BUSES-1:0] lane_load_ready,
+  output logic [LANES-1:0][ROB_BITS-1:0]                lane_rob,
+  output logic [LANES-1:0][1:0]                         lane_bank,
+  output logic [LANES-1:0][ROW_BITS-1:0]                lane_row,
+  output logic [THREADS-1:0]                            flush_active,
+  output logic [THREADS-1:0][ROB_BITS-1:0]              flush_index,
+
+  // payload write, one lane per bank
+  output logic [BANKS-1:0]                              bank_write,
+  output logic [BANKS-1:0][ROW_BITS-1:0]                bank_row,
+  output logic [BANKS-1:0][PAYLOAD_BITS-1:0]            bank_data,
+
+  // to the credit unit
+  output logic [LANES-1:0]                              dq_valid,
+  output logic [1:0]                                    next_bank,
+  output logic [LANES-1:0]                              lane_write
+);
+
+  logic [LANES-1:0][1:0]                   arrival_bank;
+  logic [2:0]                              arrivals;
+  logic [LANES-1:0][PAYLOAD_BITS-1:0]      dq_payload;
+  logic [LANES-1:0][SOURCES-1:0]           dq_ready;
+  logic [PORTS-1:0]                        history_valid;
+  logic [PORTS-1:0][TAG_BITS-1:0]          history_tag;
+  logic [LOAD_BUSES-1:0]                   load1_valid;
+  logic [LOAD_BUSES-1:0][TAG_BITS-1:0]     load1_tag;
+  logic [LOAD_BUSES-1:0]                   load2_valid;
+  logic [LOAD_BUSES-1:0][TAG_BITS-1:0]     load2_tag;
+  logic [BANKS-1:0][ROWS-1:0]              busy;
+  logic [BANKS-1:0][ROW_BITS-1:0]          free_row;
+  logic [BANKS-1:0][ROWS-1:0]              row_taken;
+  logic [BANKS-1:0][ROWS-1:0]              row_freed;
+  logic [3:0][ENTRIES-1:0]                 lowest;
+  logic [ENTRIES-1:0]                      candidates;
+  logic [3:0]                              rank_used;
+  logic [3:0][1:0]                         rank_lane;
+  logic [2:0]                              writers;
+
+  // (index - flush index) mod 256 in 1 to 128
+  function automatic logic younger(input logic [ROB_BITS-1:0] index, input logic [ROB_BITS-1:0] boundary);
+    logic [ROB_BITS-1:0] distance;
+    distance = index - boundary;
+    return distance != '0 && (!distance[ROB_BITS-1] || distance == 8'h80);
+  endfunction
+
+  // bank of each arrival, in lane order
+  always_comb begin
+    arrivals = '0;
+    for (int l = 0; l < LANES; l++) begin
+      arrival_bank[l] = next_bank + arrivals[1:0];
+      arrivals = arrivals + 3'(disp_valid[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dq_valid <= '0;
+      next_bank <= '0;
+      flush_active <= '0;
+    end else begin
+      dq_valid <= disp_valid;
+      next_bank <= next_bank + arrivals[1:0];
+      flush_active <= flush_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_index <= flush_rob;
+  end
+
+  // dispatch register, each lane clocked only when it carries a micro-op
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic                             lane_clk;
+    logic [1:0]                       thread_q;
+    logic [1:0]                       port_q;
+    logic [SOURCES-1:0][TAG_BITS-1:0] source_tag_q;
+    logic [SOURCES-1:0]               ready_q;
+    logic [TAG_BITS-1:0]              dest_q;
+    logic [1:0]                       bank_q;
+    logic [PAYLOAD_BITS-1:0]          payload_q;
+
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (disp_valid[l]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      thread_q <= disp_thread[l];
+      port_q <= disp_port[l];
+      source_tag_q[0] <= disp_src1_tag[l];
+      source_tag_q[1] <= disp_src2_tag[l];
+      ready_q[0] <= disp_src1_ready[l];
+      ready_q[1] <= disp_src2_ready[l];
+      dest_q <= disp_dest_tag[l];
+      bank_q <= arrival_bank[l];
+      payload_q <= disp_payload[l];
+    end
+
+    assign lane_thread[l] = thread_q;
+    assign lane_port[l] = port_q;
+    assign lane_source_tag[l] = source_tag_q;
+    assign dq_ready[l] = ready_q;
+    assign lane_dest[l] = dest_q;
+    assign lane_bank[l] = bank_q;
+    assign dq_payload[l] = payload_q;
+
+    assign lane_rob[l] = dq_payload[l][7:0];
+    assign lane_class[l] = dq_payload[l][9:8];
+  end
+
+  // tag history: issue buses of two cycles ago, load buses of one and two
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      history_valid <= '0;
+      load1_valid <= '0;
+      load2_valid <= '0;
+    end else begin
+      history_valid <= issued_valid;
+      load1_valid <= load_wake_valid;
+      load2_valid <= load1_valid & ~load_cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_tag <= issued_tag;
+    load1_tag <= load_wake_tag;
+    load2_tag <= load1_tag;
+  end
+
+  // Catch in WR. The issued tags show the buses of DQ's cycle and the history
+  // those of the cycle before. A load of DQ's cycle waits for the cancel of
+  // this cycle, which the entry applies.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        lane_ready[l][s] = dq_ready[l][s];
+        for (int p = 0; p < PORTS; p++) begin
+          lane_ready[l][s] |= issued_valid[p] && issued_tag[p] == lane_source_tag[l][s];
+          lane_ready[l][s] |= history_valid[p] && history_tag[p] == lane_source_tag[l][s];
+        end
+        for (int b = 0; b < LOAD_BUSES; b++) begin
+          lane_ready[l][s] |= load2_valid[b] && load2_tag[b] == lane_source_tag[l][s];
+          lane_load_ready[l][s][b] = load1_valid[b] && load1_tag[b] == lane_source_tag[l][s];
+        end
+      end
+    end
+  end
+
+  // flush of the lanes in WR
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_write[l] = dq_valid[l] && !(flush_active[lane_thread[l]] && younger(lane_rob[l], flush_index[lane_thread[l]]));
+    end
+  end
+
+  // lowest free row of each bank
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      free_row[b] = '0;
+      for (int r = ROWS - 1; r >= 0; r--) begin
+        if (!busy[b][r]) free_row[b] = ROW_BITS'(r);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_row[l] = free_row[lane_bank[l]];
+    end
+  end
+
+  // payload write
+  always_comb begin
+    bank_write = '0;
+    bank_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_row[b] = free_row[b];
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_bank[l] == 2'(b)) begin
+          bank_write[b] |= lane_write[l];
+          bank_data[b] |= {PAYLOAD_BITS{dq_valid[l]}} & dq_payload[l];
+        end
+      end
+    end
+  end
+
+  // Rows are taken in WR and given back by the read stage of a pick, one cycle
+  // after its read, or by the release of a flushed entry.
+  always_comb begin
+    row_taken = '0;
+    row_freed = released_rows;
+    for (int b = 0; b < BANKS; b++) begin
+      row_taken[b][free_row[b]] = bank_write[b];
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (read_valid[p]) row_freed[read_bank[p]][read_row[p]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) busy <= '0;
+    else busy <= (busy | row_taken) & ~row_freed;
+  end
+
+  // the four lowest free entries
+  always_comb begin
+    candidates = allocatable;
+    for (int k = 0; k < 4; k++) begin
+      lowest[k] = candidates & (~candidates + ENTRIES'(1));
+      candidates = candidates & ~lowest[k];
+    end
+  end
+
+  // the k-th written lane takes the k-th lowest entry
+  always_comb begin
+    writers = '0;
+    rank_used = '0;
+    rank_lane = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_write[l]) begin
+        rank_used[writers[1:0]] = 1'b1;
+        rank_lane[writers[1:0]] = 2'(l);
+      end
+      writers = writers + 3'(lane_write[l]);
+    end
+  end
+
+  always_comb begin
+    write = '0;
+    write_lane = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (lowest[k][e] && rank_used[k]) begin
+          write[e] = 1'b1;
+          write_lane[e] = rank_lane[k];
+        end
+      end
+    end
+  end
+
+endmodule
