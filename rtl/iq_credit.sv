@@ -40,49 +40,57 @@ module iq_credit
   logic [THREADS-1:0][6:0]     count_thread;
   logic [BANKS-1:0][6:0]       count_bank;
   logic [6:0]                  count_total;
+  logic [THREADS-1:0][ENTRIES-1:0] remaining_of_thread;
+  logic [BANKS-1:0][ENTRIES-1:0]   remaining_in_bank;
+  logic [THREADS-1:0][LANES-1:0]   written_of_thread;
+  logic [BANKS-1:0][LANES-1:0]     written_in_bank;
+  logic [THREADS-1:0][PORTS-1:0]   left_of_thread;
+  logic [BANKS-1:0][PORTS-1:0]     left_in_bank;
   logic [LANES-1:0]            written;
   logic [LANES-1:0][1:0]       written_thread;
   logic [LANES-1:0][1:0]       written_bank;
-  logic [THREADS-1:0][6:0]     unspent;
+  logic [PORTS-1:0]            left;
+  logic [THREADS-1:0][W-1:0]   held_thread;
+  logic [BANKS-1:0][W-1:0]     held_bank;
+  logic [W-1:0]                held_total;
+  logic [THREADS-1:0][W-1:0]   reserved;
+  logic [W-1:0]                reserved_total;
+  logic [1:0]                  first_bank;
   logic [THREADS-1:0][3:0]     quiet_cycles;
   logic [1:0]                  pointer;
   logic [THREADS-1:0][2:0]     spent;
-  logic [THREADS-1:0]          expire;
   logic [THREADS-1:0][2:0]     dq_thread_count;
-  logic [BANKS-1:0][2:0]       dq_bank_count;
   logic [2:0]                  dq_count;
-  logic [W-1:0]                held_total;
-  logic [THREADS-1:0][W-1:0]   held_thread;
-  logic [BANKS-1:0][W-1:0]     held_bank;
-  logic [W-1:0]                unspent_total;
-  logic [BANKS-1:0][W-1:0]     reserved_rows;
+  logic [THREADS-1:0]          expire;
+  logic [W-1:0]                expired_total;
   logic [3:0]                  available;
+  logic [1:0]                  credit_bank;
+  logic [W-1:0]                reserved_rows;
   logic [2:0]                  credits;
   logic signed [W:0]           headroom [THREADS];
-  logic [THREADS-1:0][2:0]     headroom_clamped;
+  logic [THREADS-1:0][2:0]     clamped;
+  logic [4:0]                  clamped_total;
+  logic [2:0]                  given_total;
   logic [3:0][2:0]             visit_headroom;
   logic [3:0][2:0]             visit_given;
   logic [4:0]                  earlier_rounds;
   logic [2:0]                  earlier_visits;
-  logic [THREADS-1:0][2:0]     given;
-  logic [1:0]                  credit_bank;
-  logic [1:0]                  bank_offset;
   logic [1:0]                  visit_thread;
   logic [1:0]                  visit_position;
+  logic [THREADS-1:0][2:0]     given;
 
   // Counts of the entries that stay at the end of this cycle are registered
-  // here and corrected in the next cycle by this cycle's writes and picks,
-  // which keeps the population counts off the credit path.
+  // and corrected in the next cycle by this cycle's writes and picks, which
+  // keeps the population counts off the credit path.
   always_comb begin
-    count_thread = '0;
-    count_bank = '0;
-    count_total = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      count_total = count_total + 7'(remaining[e]);
-      for (int t = 0; t < THREADS; t++) begin
-        count_thread[t] = count_thread[t] + 7'(remaining[e] && thread[e] == 2'(t));
-        count_bank[t] = count_bank[t] + 7'(remaining[e] && bank[e] == 2'(t));
+    count_total = 7'($countones(remaining));
+    for (int t = 0; t < THREADS; t++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        remaining_of_thread[t][e] = remaining[e] && thread[e] == 2'(t);
+        remaining_in_bank[t][e] = remaining[e] && bank[e] == 2'(t);
       end
+      count_thread[t] = 7'($countones(remaining_of_thread[t]));
+      count_bank[t] = 7'($countones(remaining_in_bank[t]));
     end
   end
 
@@ -106,57 +114,53 @@ module iq_credit
   end
 
   // occupancy and held rows at the start of this cycle
+  assign left = read_valid & ~read_flush_match;
+
   always_comb begin
-    held_total = W'(remaining_total);
+    held_total = W'(remaining_total) + W'($countones(written)) - W'($countones(left));
     for (int t = 0; t < THREADS; t++) begin
-      held_thread[t] = W'(remaining_thread[t]);
-      held_bank[t] = W'(remaining_bank[t]);
-    end
-    for (int l = 0; l < LANES; l++) begin
-      held_total = held_total + W'(written[l]);
-      held_thread[written_thread[l]] = held_thread[written_thread[l]] + W'(written[l]);
-      held_bank[written_bank[l]] = held_bank[written_bank[l]] + W'(written[l]);
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      held_total = held_total - W'(read_valid[p] && !read_flush_match[p]);
-      held_thread[read_thread[p]] = held_thread[read_thread[p]] - W'(read_valid[p] && !read_flush_match[p]);
-      held_bank[read_bank[p]] = held_bank[read_bank[p]] - W'(read_valid[p] && !read_flush_match[p]);
-    end
-    for (int t = 0; t < THREADS; t++) begin
+      for (int l = 0; l < LANES; l++) begin
+        written_of_thread[t][l] = written[l] && written_thread[l] == 2'(t);
+        written_in_bank[t][l] = written[l] && written_bank[l] == 2'(t);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        left_of_thread[t][p] = left[p] && read_thread[p] == 2'(t);
+        left_in_bank[t][p] = left[p] && read_bank[p] == 2'(t);
+      end
+      held_thread[t] = W'(remaining_thread[t]) + W'($countones(written_of_thread[t])) - W'($countones(left_of_thread[t]));
+      held_bank[t] = W'(remaining_bank[t]) + W'($countones(written_in_bank[t])) - W'($countones(left_in_bank[t]));
       occupancy[t] = held_thread[t][6:0];
     end
   end
 
-  // micro-ops in the dispatch register
+  // micro-ops in the dispatch register, and this cycle's spends
   always_comb begin
-    dq_count = '0;
-    dq_thread_count = '0;
-    dq_bank_count = '0;
-    for (int l = 0; l < LANES; l++) begin
-      dq_count = dq_count + 3'(dq_valid[l]);
-      dq_thread_count[dq_thread[l]] = dq_thread_count[dq_thread[l]] + 3'(dq_valid[l]);
-      dq_bank_count[dq_bank[l]] = dq_bank_count[dq_bank[l]] + 3'(dq_valid[l]);
-    end
-  end
-
-  // reservations: the unspent credits take banks from next_bank on
-  always_comb begin
-    unspent_total = '0;
+    dq_count = 3'($countones(dq_valid));
     for (int t = 0; t < THREADS; t++) begin
-      unspent_total = unspent_total + W'(unspent[t]);
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      reserved_rows[b] = W'(unspent_total[W-1:2]) + W'(dq_bank_count[b]);
-      bank_offset = 2'(b) - next_bank;
-      if (bank_offset < unspent_total[1:0]) reserved_rows[b] = reserved_rows[b] + W'(1);
+      dq_thread_count[t] = '0;
+      spent[t] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        dq_thread_count[t] = dq_thread_count[t] + 3'(dq_valid[l] && dq_thread[l] == 2'(t));
+        spent[t] = spent[t] + 3'(disp_valid[l] && disp_thread[l] == 2'(t));
+      end
     end
   end
 
-  // credits available this cycle
+  // Reservations of each thread are its unspent credits and its micro-ops in
+  // the dispatch register. Together they take consecutive banks from the bank
+  // of the oldest micro-op in the register, which is next_bank of the cycle
+  // before.
+  always_ff @(posedge clk) begin
+    if (reset) first_bank <= '0;
+    else first_bank <= next_bank;
+  end
+
+  // credit k is available if an entry and a row of its bank are left over
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      credit_bank = next_bank + unspent_total[1:0] + 2'(k);
-      available[k] = held_total + unspent_total + W'(dq_count) + W'(k) < W'(ENTRIES) && held_bank[credit_bank] + reserved_rows[credit_bank] < W'(ROWS);
+      credit_bank = first_bank + reserved_total[1:0] + 2'(k);
+      reserved_rows = (reserved_total + W'(k)) >> 2;
+      available[k] = held_total + reserved_total + W'(k) < W'(ENTRIES) && held_bank[credit_bank] + reserved_rows < W'(ROWS);
     end
     credits = 3'd0;
     if (available[0]) credits = 3'd1;
@@ -167,13 +171,16 @@ module iq_credit
 
   // headroom under the quota
   always_comb begin
+    clamped_total = '0;
     for (int t = 0; t < THREADS; t++) begin
-      headroom[t] = $signed({3'b000, quota[t]}) - $signed({1'b0, held_thread[t]}) - $signed({3'b000, unspent[t]}) - $signed({7'd0, dq_thread_count[t]});
-      if (headroom[t] <= 0) headroom_clamped[t] = 3'd0;
-      else if (headroom[t] >= 4) headroom_clamped[t] = 3'd4;
-      else headroom_clamped[t] = headroom[t][2:0];
-      stall[t] = unspent[t] == 7'd0 && headroom[t] <= 0;
+      headroom[t] = $signed({3'b000, quota[t]}) - $signed({1'b0, held_thread[t]}) - $signed({1'b0, reserved[t]});
+      if (headroom[t] <= 0) clamped[t] = 3'd0;
+      else if (headroom[t] >= 4) clamped[t] = 3'd4;
+      else clamped[t] = headroom[t][2:0];
+      clamped_total = clamped_total + 5'(clamped[t]);
+      stall[t] = reserved[t] == W'(dq_thread_count[t]) && headroom[t] <= 0;
     end
+    given_total = clamped_total < 5'(credits) ? clamped_total[2:0] : credits;
   end
 
   // Threads are visited from the pointer on, one credit a visit while
@@ -182,7 +189,7 @@ module iq_credit
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       visit_thread = pointer + 2'(i);
-      visit_headroom[i] = headroom_clamped[visit_thread];
+      visit_headroom[i] = clamped[visit_thread];
     end
     for (int i = 0; i < 4; i++) begin
       visit_given[i] = '0;
@@ -202,30 +209,31 @@ module iq_credit
     end
   end
 
-  // spending and expiry
+  // spending and expiry; an expiring thread is quiet, so its reservations are
+  // its unspent credits and its micro-ops in the dispatch register
   always_comb begin
+    expired_total = '0;
     for (int t = 0; t < THREADS; t++) begin
-      spent[t] = '0;
-      for (int l = 0; l < LANES; l++) begin
-        spent[t] = spent[t] + 3'(disp_valid[l] && disp_thread[l] == 2'(t));
-      end
       expire[t] = credit_count[t] == 3'd0 && spent[t] == 3'd0 && quiet_cycles[t] == 4'(EXPIRY - 1);
+      if (expire[t]) expired_total = expired_total + reserved[t] - W'(dq_thread_count[t]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      unspent <= '0;
+      reserved <= '0;
+      reserved_total <= '0;
       quiet_cycles <= '0;
       credit_count <= '0;
       pointer <= '0;
     end else begin
       for (int t = 0; t < THREADS; t++) begin
-        if (expire[t]) unspent[t] <= 7'(given[t]);
-        else unspent[t] <= unspent[t] - 7'(spent[t]) + 7'(given[t]);
+        if (expire[t]) reserved[t] <= W'(given[t]);
+        else reserved[t] <= reserved[t] - W'(dq_thread_count[t]) + W'(given[t]);
         if (credit_count[t] != 3'd0 || spent[t] != 3'd0 || expire[t]) quiet_cycles[t] <= '0;
         else quiet_cycles[t] <= quiet_cycles[t] + 4'd1;
       end
+      reserved_total <= reserved_total - W'(dq_count) - expired_total + W'(given_total);
       credit_count <= given;
       pointer <= pointer + 2'd1;
     end

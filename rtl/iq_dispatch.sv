@@ -35,6 +35,7 @@ module iq_dispatch
   input  logic [PORTS-1:0][ROW_BITS-1:0]                read_row,
 
   // entry write
+  output logic [ENTRIES-1:0]                            allocate,
   output logic [ENTRIES-1:0]                            write,
   output logic [ENTRIES-1:0][1:0]                       write_lane,
   output logic [LANES-1:0][1:0]                         lane_thread,
@@ -75,17 +76,27 @@ module iq_dispatch
   logic [BANKS-1:0][ROW_BITS-1:0]          free_row;
   logic [BANKS-1:0][ROWS-1:0]              row_taken;
   logic [BANKS-1:0][ROWS-1:0]              row_freed;
-  logic [3:0][ENTRIES-1:0]                 lowest;
-  logic [ENTRIES-1:0]                      candidates;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
+  logic [ENTRIES-1:0]                      pool;
+  logic [ENTRIES-1:0][2:0]                 position;
+  logic [ENTRIES-1:0][2:0]                 position_step;
+  logic [3:0]                              position_sum;
+  logic [3:0][INDEX_BITS-1:0]              lowest_index;
+  logic [3:0]                              lowest_found;
+  logic [3:0]                              candidate_valid;
+  logic [3:0][INDEX_BITS-1:0]              candidate_index;
   logic [3:0]                              rank_used;
   logic [3:0][1:0]                         rank_lane;
-  logic [2:0]                              writers;
+  logic [2:0]                              arrivals_in;
+  logic [ENTRIES-1:0]                      dropped;
 
-  // (index - flush index) mod 256 in 1 to 128
+  // (index - flush index) mod 256 in 1 to 128, that is index - flush index - 1
+  // below 128
   function automatic logic younger(input logic [ROB_BITS-1:0] index, input logic [ROB_BITS-1:0] boundary);
     logic [ROB_BITS-1:0] distance;
-    distance = index - boundary;
-    return distance != '0 && (!distance[ROB_BITS-1] || distance == 8'h80);
+    distance = index + ~boundary;
+    return !distance[ROB_BITS-1];
   endfunction
 
   // bank of each arrival, in lane order
@@ -249,40 +260,82 @@ module iq_dispatch
     else busy <= (busy | row_taken) & ~row_freed;
   end
 
-  // the four lowest free entries
+  // The k-th lane in the register takes the k-th candidate entry. A lane
+  // dropped by the flush leaves its entry unwritten, so the allocation does
+  // not wait for the flush compare.
   always_comb begin
-    candidates = allocatable;
-    for (int k = 0; k < 4; k++) begin
-      lowest[k] = candidates & (~candidates + ENTRIES'(1));
-      candidates = candidates & ~lowest[k];
-    end
-  end
-
-  // the k-th written lane takes the k-th lowest entry
-  always_comb begin
-    writers = '0;
+    arrivals_in = '0;
     rank_used = '0;
     rank_lane = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (lane_write[l]) begin
-        rank_used[writers[1:0]] = 1'b1;
-        rank_lane[writers[1:0]] = 2'(l);
+      if (dq_valid[l]) begin
+        rank_used[arrivals_in[1:0]] = 1'b1;
+        rank_lane[arrivals_in[1:0]] = 2'(l);
       end
-      writers = writers + 3'(lane_write[l]);
+      arrivals_in = arrivals_in + 3'(dq_valid[l]);
     end
   end
 
   always_comb begin
-    write = '0;
+    allocate = '0;
     write_lane = '0;
     for (int k = 0; k < 4; k++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (lowest[k][e] && rank_used[k]) begin
-          write[e] = 1'b1;
+        if (candidate_valid[k] && rank_used[k] && candidate_index[k] == INDEX_BITS'(e)) begin
+          allocate[e] = 1'b1;
           write_lane[e] = rank_lane[k];
         end
       end
     end
   end
+
+  // The candidates of the next cycle are the four lowest entries that stay
+  // free, picked a cycle ahead so that the allocation is known early in WR.
+  // Entries freed by this cycle's picks and flushes join a cycle later, which
+  // the credits allow: a credit counting them is spent in WR three cycles
+  // later at the earliest.
+  assign pool = allocatable & ~allocate;
+
+  // position of each free entry among the free ones, by a prefix count that
+  // stops at five
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      position[e] = 3'(pool[e]);
+    end
+    for (int d = 1; d < ENTRIES; d = d * 2) begin
+      position_step = position;
+      for (int e = d; e < ENTRIES; e++) begin
+        position_sum = 4'(position_step[e]) + 4'(position_step[e-d]);
+        position[e] = position_sum > 4'd5 ? 3'd5 : position_sum[2:0];
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      lowest_index[k] = '0;
+      lowest_found[k] = 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (pool[e] && position[e] == 3'(k + 1)) begin
+          lowest_index[k] |= INDEX_BITS'(e);
+          lowest_found[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) candidate_valid <= '0;
+    else candidate_valid <= lowest_found;
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_index <= lowest_index;
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      dropped[e] = !lane_write[write_lane[e]];
+    end
+  end
+
+  assign write = allocate & ~dropped;
 
 endmodule

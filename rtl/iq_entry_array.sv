@@ -8,6 +8,7 @@ module iq_entry_array
   input  logic                                               scan_en,
 
   // entry write from the WR stage
+  input  logic [ENTRIES-1:0]                                 allocate,
   input  logic [ENTRIES-1:0]                                 write,
   input  logic [ENTRIES-1:0][1:0]                            write_lane,
   input  logic [LANES-1:0][1:0]                              lane_thread,
@@ -68,11 +69,12 @@ module iq_entry_array
   logic [SLOTS-1:0][ROW_BITS-1:0]              slot_row;
   logic [ENTRIES-1:0]                          release_now;
 
-  // (index - flush index) mod 256 in 1 to 128
+  // (index - flush index) mod 256 in 1 to 128, that is index - flush index - 1
+  // below 128
   function automatic logic younger(input logic [ROB_BITS-1:0] index, input logic [ROB_BITS-1:0] boundary);
     logic [ROB_BITS-1:0] distance;
-    distance = index - boundary;
-    return distance != '0 && (!distance[ROB_BITS-1] || distance == 8'h80);
+    distance = index + ~boundary;
+    return !distance[ROB_BITS-1];
   endfunction
 
   // flush compare
@@ -145,7 +147,8 @@ module iq_entry_array
     end
   end
 
-  assign allocatable = ~valid & ~zombie;
+  // free at the end of this cycle, leaving out this cycle's picks and flushes
+  assign allocatable = (~valid & ~zombie) | release_now;
   assign remaining = valid & ~flush_match;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -162,7 +165,8 @@ module iq_entry_array
     logic [SOURCES-1:0][TAG_BITS-1:0]        compare_tag;
     logic [SOURCES-1:0]                      base_ready;
     logic [SOURCES-1:0][LOAD_BUSES-1:0]      pending_load;
-    logic [SOURCES-1:0]                      issue_hit;
+    logic [SOURCES-1:0]                      settled_hit;
+    logic [SOURCES-1:0][PORTS-1:0]           pick_hit;
     logic [SOURCES-1:0]                      ready_next;
     logic [SOURCES-1:0][LOAD_BUSES-1:0]      load_hit;
     logic [SOURCES-1:0]                      usable;
@@ -202,26 +206,29 @@ module iq_entry_array
 
     // A micro-op being written compares its new tags with this cycle's buses,
     // so the tag select takes the write data; the late bus and load lines
-    // only meet the compare.
+    // only meet the compare. The select is the allocation, which is known
+    // before the flush compare; a dropped lane leaves the entry invalid.
     always_comb begin
       for (int s = 0; s < SOURCES; s++) begin
-        compare_tag[s] = write[e] ? lane_source_tag[lane][s] : source_tag_q[s];
-        base_ready[s] = write[e] ? lane_ready[lane][s] : ready[e][s];
-        pending_load[s] = write[e] ? lane_load_ready[lane][s] : speculative[e][s];
+        compare_tag[s] = allocate[e] ? lane_source_tag[lane][s] : source_tag_q[s];
+        base_ready[s] = allocate[e] ? lane_ready[lane][s] : ready[e][s];
+        pending_load[s] = allocate[e] ? lane_load_ready[lane][s] : speculative[e][s];
       end
     end
 
-    // wakeup compare
+    // Wakeup compare. The kills and load cancels arrive last and meet only
+    // the final gates before the ready register.
     always_comb begin
       for (int s = 0; s < SOURCES; s++) begin
-        issue_hit[s] = 1'b0;
+        settled_hit[s] = base_ready[s];
         for (int p = 0; p < PORTS; p++) begin
-          issue_hit[s] |= compare_tag[s] == bus_tag[p] && (bus_reserved_valid[p] || (bus_pick_valid[p] && !kill[p]));
+          settled_hit[s] |= compare_tag[s] == bus_tag[p] && bus_reserved_valid[p];
+          pick_hit[s][p] = compare_tag[s] == bus_tag[p] && bus_pick_valid[p];
         end
         for (int l = 0; l < LOAD_BUSES; l++) begin
           load_hit[s][l] = load_high[l][compare_tag[s][7:4]] & load_low[l][compare_tag[s][3:0]];
         end
-        ready_next[s] = base_ready[s] | issue_hit[s] | (pending_load[s][0] & !load_cancel[0]) | (pending_load[s][1] & !load_cancel[1]);
+        ready_next[s] = settled_hit[s] | |(pick_hit[s] & ~kill) | |(pending_load[s] & ~load_cancel);
       end
     end
 

@@ -75,6 +75,7 @@ module torun_iq
   logic [PORTS-1:0]                              allow;
 
   // dispatch to entries
+  logic [ENTRIES-1:0]                            allocate;
   logic [ENTRIES-1:0]                            write;
   logic [ENTRIES-1:0][1:0]                       write_lane;
   logic [LANES-1:0][1:0]                         lane_thread;
@@ -249,6 +250,7 @@ module torun_iq
     .read_valid      (read_valid),
     .read_bank       (read_bank),
     .read_row        (read_row),
+    .allocate        (allocate),
     .write           (write),
     .write_lane      (write_lane),
     .lane_thread     (lane_thread),
@@ -277,6 +279,7 @@ module torun_iq
     .clk                (clk),
     .reset              (core_reset),
     .scan_en            (scan_en),
+    .allocate           (allocate),
     .write              (write),
     .write_lane         (write_lane),
     .lane_thread        (lane_thread),
