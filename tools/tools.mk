@@ -1,0 +1,101 @@
+GATESYN := gatesyn
+LAYPNR = $(or $(shell command -v laypnr),$(error laypnr is not on the PATH))
+EQCHECK := eqcheck
+
+SYNTH_THREADS := 8
+FLOW_THREADS := 8
+EQUIV_THREADS := 8
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SYNTH_DIR := $(FLOW_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/torun_iq.v
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/torun_iq/base
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/torun_iq/base
+
+# synthesis, rebuilt when the entry count changes
+$(SYNTH_DIR)/entries: FORCE
+	@mkdir -p $(@D)
+	@echo $(ENTRIES) | cmp -s - $@ || echo $(ENTRIES) > $@
+
+# the RTL is copied first, so that the equivalence check reads what synthesis read
+SYNTH_RTL := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SENSOR_LIB) $(SENSOR_LEF) $(SYNTH_DIR)/entries
+	rm -rf $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	SYNTH_DIR=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_RTL="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(abspath $(FUNC_SDC)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	SENSOR_LIB=$(abspath $(SENSOR_LIB)) SENSOR_LEF=$(abspath $(SENSOR_LEF)) ENTRIES=$(ENTRIES) \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+	touch $@
+
+# place and route flow; gatesyn's netlist stands in for the flow's own synthesis, whose
+# stamp is kept older than the netlist so that the flow never runs it
+$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil:
+	@mkdir -p $(@D)
+	@touch -d 2000-01-01 $@
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC) FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
+	SENSOR_LEF=$(abspath $(SENSOR_LEF)) SENSOR_LIB=$(abspath $(SENSOR_LIB)) YOSYS_DEPENDENCIES= \
+	PRE_RESIZE_TCL=$(CURDIR)/tools/place_price.tcl
+
+FLOW_INPUTS = $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# a DEF beside each stage's database, and the netlist of the placed design
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	EXPORT_ODB=$< EXPORT_DEF=$@ $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) tools/export.tcl \
+	  > $(FLOW_LOGS)/export_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/export_$*.log; exit 1; }
+
+$(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
+	EXPORT_ODB=$< EXPORT_DEF=$(FLOW_RESULTS)/3_place.def EXPORT_NETLIST=$@ \
+	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) tools/export.tcl \
+	  > $(FLOW_LOGS)/export_3_place_netlist.log 2>&1 || { tail -20 $(FLOW_LOGS)/export_3_place_netlist.log; exit 1; }
+
+.PHONY: flow-floorplan flow-place
+flow-floorplan: $(FLOW_INPUTS)
+	$(ORFS) floorplan
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.def
+
+flow-place: $(FLOW_INPUTS)
+	$(ORFS) place
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_3_place_gp.def \
+	  $(FLOW_RESULTS)/3_place.v
+
+# equivalence of the placed netlist with the RTL: eqcheck refuses linked paths and inputs in
+# its working folder, so it runs in the real build folder with its inputs one folder below
+EQUIV_DIR := $(FLOW_BUILD)/equiv
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 \
+	SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 SEQ_$(vt)_SS_nldm_220123, \
+	asap7sc7p5t_$(group).lib))
+
+.PHONY: flow-equiv
+flow-equiv: $(FLOW_RESULTS)/3_place.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in/lib
+	$(foreach lib,$(EQUIV_LIBS),zcat -f $(wildcard $(PLATFORM_DIR)/lib/NLDM/$(lib)*) > $(EQUIV_DIR)/in/lib/$(lib);)
+	cp $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(EQUIV_DIR)/in/lib/
+	cp $(SENSOR_LIB) $(EQUIV_DIR)/in/lib/droop_sensor.lib
+	$(GATESYN) ref --top torun_iq -G ENTRIES=$(ENTRIES) --unit-per-file \
+	  --blackbox droop_sensor --blackbox fakeregfile_32x46 --remove-port scan_out \
+	  $(foreach lib,$(EQUIV_LIBS) fakeregfile_32x46.lib droop_sensor.lib,--lib $(EQUIV_DIR)/in/lib/$(lib)) \
+	  --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(SYNTH_RTL) \
+	  > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/,\s*scan_out\s*,/,/; s/\boutput\s*(\[\d+:0\])?\s*scan_out;/wire $$1 scan_out;/' \
+	  $(FLOW_RESULTS)/3_place.v > $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's/@THREADS@/$(EQUIV_THREADS)/' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -5 equiv.log; exit $$status
