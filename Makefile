@@ -1,0 +1,39 @@
+ENTRIES ?= 64
+
+BUILD := build
+FLOW_BUILD := $(BUILD)/flow
+
+RTL_FILES ?= $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC ?= constraints/func.sdc
+SDC_HELPER_DIR ?= /opt/signoff
+SENSOR_LEF ?= views/droop_sensor.lef
+SENSOR_LIB ?= views/droop_sensor_ss.lib
+
+.PHONY: all synth floorplan place picture ci-flow equiv clean-flow FORCE
+
+all: place
+
+include tools/tools.mk
+
+# implementation
+synth: $(SYNTH_NETLIST)
+
+floorplan: flow-floorplan
+
+place: flow-place
+
+picture: $(FLOW_RESULTS)/3_place.def
+	PICTURE_DEF=$< PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SENSOR_LEF)" \
+	  PICTURE_PNG=$(abspath $(FLOW_BUILD))/torun_iq_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+# continuous integration: synthesis through placement with its checks, and a placed DEF
+ci-flow: place
+
+equiv: flow-equiv
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
