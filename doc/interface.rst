@@ -90,6 +90,10 @@ Port                   Dir W     Meaning
 ``scan_out``           out 9     scan chain outputs
 ====================== === ===== ===============================================
 
+Every input, the clocks included, is driven by a ``BUFx2_ASAP7_75t_R`` cell,
+and every output drives 3 fF. Input and output delays are given in the plan's
+timing budgets.
+
 The payload is opaque except for two fields:
 
 ============== ===============================================================

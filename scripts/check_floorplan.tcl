@@ -1,0 +1,397 @@
+# [DEF=placed.def] [FLOORPLAN_DEF=floorplan.def] openroad -exit -no_init scripts/check_floorplan.tcl
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set config [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
+set sensor_lef [expr {[info exists ::env(SENSOR_LEF)] ? $::env(SENSOR_LEF) : "$root/views/droop_sensor.lef"}]
+set results build/flow/results/asap7/torun_iq/base
+set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$results/3_place.def"}]
+set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$results/2_floorplan.def"}]
+
+# targets
+set utilization_target 48.0
+set utilization_tolerance 1.0
+set aspect_target 1.6
+set aspect_tolerance 0.02
+set halo_um 2.0
+set south_band_share 0.4
+set payload_count 16
+set top_signal_layer M7
+set keepout_layers {M1 M2 M3 M4}
+set edges {
+    north {{disp_* credit_* flush_* clk rst_n} {M5 M7}}
+    south {{issue_* load_* issued_tag*} {M5 M7}}
+    west {{ring_* scan_*} {M4 M6}}
+}
+set chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk}
+
+set failures 0
+set items 0
+proc item {name passed text} {
+    incr ::items
+    if {!$passed} { incr ::failures }
+    puts [format "%-4s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $text]
+}
+
+proc some {names {most 5}} {
+    set shown [join [lrange $names 0 [expr {$most - 1}]] ", "]
+    if {[llength $names] > $most} { append shown " and [expr {[llength $names] - $most}] more" }
+    return $shown
+}
+
+proc load_layout {def} {
+    global platform sensor_lef
+    set db [odb::dbDatabase_create]
+    set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+    foreach vt {R L SL} { lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    lappend lefs $platform/lef/fakeregfile_32x46.lef $sensor_lef
+    if {[info exists ::env(EXTRA_LEFS)]} { lappend lefs {*}$::env(EXTRA_LEFS) }
+    foreach lef $lefs {
+        if {![file readable $lef]} { error "cannot read $lef" }
+        odb::read_lef $db $lef
+    }
+    if {![file readable $def]} { error "cannot read $def" }
+    set chip [odb::read_def [$db getTech] $def]
+    if {$chip eq "NULL"} { error "cannot read $def" }
+    return [$chip getBlock]
+}
+
+# make variables: the design's assignments win over the platform's defaults
+proc read_settings {path {defaults_only 0}} {
+    if {![file readable $path]} { error "cannot read $path" }
+    set file [open $path]
+    set text [string map [list "\\\n" " "] [read $file]]
+    close $file
+    set settings {}
+    foreach line [split $text "\n"] {
+        regsub {#.*$} $line {} line
+        if {![regexp {^\s*(?:export\s+)?([A-Za-z_]\w*)\s*([:?+]?=)\s*(.*?)\s*$} $line -> name operator value]} continue
+        if {$defaults_only && $operator ne "?="} continue
+        if {$operator eq "?=" && [dict exists $settings $name]} continue
+        if {$operator eq "+=" && [dict exists $settings $name]} { set value "[dict get $settings $name] $value" }
+        dict set settings $name $value
+    }
+    return $settings
+}
+
+proc setting {name} {
+    if {[dict exists $::settings $name]} { return [list [dict get $::settings $name] $::config] }
+    if {[dict exists $::platform_settings $name]} { return [list [dict get $::platform_settings $name] "platform default"] }
+    return {}
+}
+
+proc um {dbu} { expr {double($dbu) / $::dbu} }
+
+proc overlaps {a b} {
+    expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+
+proc box_of {object} { list [$object xMin] [$object yMin] [$object xMax] [$object yMax] }
+
+# a master's rectangle placed by the instance's bounding box; rotated orientations are not expected here
+proc placed_box {inst box} {
+    lassign [box_of [$inst getBBox]] left bottom right top
+    lassign $box x1 y1 x2 y2
+    switch [$inst getOrient] {
+        R0 { list [expr {$left + $x1}] [expr {$bottom + $y1}] [expr {$left + $x2}] [expr {$bottom + $y2}] }
+        MY { list [expr {$right - $x2}] [expr {$bottom + $y1}] [expr {$right - $x1}] [expr {$bottom + $y2}] }
+        MX { list [expr {$left + $x1}] [expr {$top - $y2}] [expr {$left + $x2}] [expr {$top - $y1}] }
+        R180 { list [expr {$right - $x2}] [expr {$top - $y2}] [expr {$right - $x1}] [expr {$top - $y1}] }
+        default { error "[$inst getName] is turned [$inst getOrient]" }
+    }
+}
+
+# whether the rectangles cover the area exactly, by cutting it at every rectangle edge
+proc covers {area boxes} {
+    lassign $area left bottom right top
+    set xs [list $left $right]
+    set ys [list $bottom $top]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        foreach x [list $x1 $x2] { if {$x > $left && $x < $right} { lappend xs $x } }
+        foreach y [list $y1 $y2] { if {$y > $bottom && $y < $top} { lappend ys $y } }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+        set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
+        for {set j 1} {$j < [llength $ys]} {incr j} {
+            set y [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2.0}]
+            set hit 0
+            foreach box $boxes {
+                lassign $box x1 y1 x2 y2
+                if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { set hit 1; break }
+            }
+            if {!$hit} { return [list [um $x] [um $y]] }
+        }
+    }
+    return {}
+}
+
+proc logic_cell {master} {
+    expr {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![string match DECAP* [$master getName]] && ![string match FILLER* [$master getName]]}
+}
+
+proc utilization {block} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[logic_cell $master]} { set area [expr {$area + double([$master getWidth]) * [$master getHeight]}] }
+    }
+    set core [$block getCoreArea]
+    expr {100.0 * $area / ([$core dx] * double([$core dy]))}
+}
+
+# clock tracing through buffers, inverters and clock gates
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "none" }
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq ""} { return "none" }
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV|CKINV)} $name]} {
+            set iterm [$inst findITerm A]
+        } elseif {[regexp {^ICG} $name]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            return "[$inst getName] ($name)"
+        }
+    }
+    return "too deep"
+}
+
+proc scan_flop {inst} { string match SDF* [[$inst getMaster] getName] }
+
+# the scan inputs and output ports that a net reaches through buffers and inverters
+proc scan_sinks {net} {
+    set found {}
+    set waiting [list $net]
+    set seen {}
+    while {[llength $waiting]} {
+        set net [lindex $waiting 0]
+        set waiting [lrange $waiting 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend waiting [$out getNet] } }
+            }
+        }
+    }
+    return $found
+}
+
+proc check_chains {block} {
+    set flops [lmap inst [$block getInsts] { expr {[scan_flop $inst] ? $inst : [continue]} }]
+    if {![llength $flops]} {
+        item chains 0 "no scan flops in the layout, so no chain is stitched"
+        return
+    }
+    set inputs [lsort -dictionary [lmap bterm [$block getBTerms] { expr {[string match {scan_in\[*\]} [$bterm getName]] ? [$bterm getName] : [continue]} }]]
+    if {![llength $inputs]} {
+        item chains 0 "no scan_in ports"
+        return
+    }
+    set on_chain {}
+    foreach input $inputs {
+        regexp {\[(\d+)\]} $input -> index
+        set expected [string map {in out} $input]
+        set wanted [expr {[dict exists $::chain_clocks $index] ? [dict get $::chain_clocks $index] : "no planned clock"}]
+        set net [[$block findBTerm $input] getNet]
+        set length 0
+        set domains {}
+        set fault ""
+        while {$fault eq ""} {
+            set sinks [scan_sinks $net]
+            if {[llength $sinks] != 1} {
+                set fault [expr {[llength $sinks] ? "forks to [some [lmap sink $sinks { expr {[lindex $sink 0] eq "port" ? [lindex $sink 1] : [[lindex $sink 1] getName]} }] 3]" : "ends at no scan input or scan_out after $length flops"}]
+                break
+            }
+            lassign [lindex $sinks 0] kind thing
+            if {$kind eq "port"} {
+                if {$thing ne $expected} { set fault "ends at $thing" }
+                break
+            }
+            set name [$thing getName]
+            if {[dict exists $on_chain $name]} {
+                set fault "meets $name a second time"
+                break
+            }
+            dict set on_chain $name $input
+            incr length
+            dict set domains [clock_root [$thing findITerm CLK]] 1
+            set outputs [lmap iterm [$thing getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+            set net [[lindex $outputs 0] getNet]
+        }
+        set domains [dict keys $domains]
+        if {$fault eq "" && $domains ne [list $wanted]} { set fault "clocked by [some $domains 3], not $wanted alone" }
+        item "chain $index" [expr {$fault eq ""}] [expr {$fault eq "" ? "$input to $expected through $length scan flops on $wanted" : "$input $fault"}]
+    }
+    set off [lmap inst $flops { expr {[dict exists $on_chain [$inst getName]] ? [continue] : [$inst getName]} }]
+    item "chain coverage" [expr {![llength $off]}] "[dict size $on_chain] of [llength $flops] scan flops on a chain[expr {[llength $off] ? ", off: [some $off 3]" : ""}]"
+}
+
+proc check {} {
+    global block dbu
+    set block [load_layout $::def]
+    set dbu [$block getDefUnits]
+    set ::settings [read_settings $::config]
+    set ::platform_settings [read_settings $::platform/config.mk 1]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set width [um [$die dx]]
+    set height [um [$die dy]]
+    puts "layout $::def, die $width x $height um"
+
+    # utilization, as planned at the floorplan
+    set limit [expr {$::utilization_target + $::utilization_tolerance}]
+    if {[catch {utilization [load_layout $::floorplan_def]} share]} {
+        item utilization 0 $share
+    } else {
+        item utilization [expr {$share <= $limit}] [format "%.1f%% of the core in %s (cells, taps and macros), at most %.1f%%" $share [file tail $::floorplan_def] $limit]
+    }
+    set planned [setting CORE_UTILIZATION]
+    if {[llength $planned]} {
+        lassign $planned value source
+        item "CORE_UTILIZATION" [expr {[string is double -strict $value] && $value <= $::utilization_target}] "$value in $source, at most $::utilization_target"
+    }
+
+    # outline
+    set ratio [expr {$width / $height}]
+    item outline [expr {abs($ratio / $::aspect_target - 1) <= $::aspect_tolerance}] [format "%.3f:1, long edges north and south, aiming at %.1f:1 within %g%%" $ratio $::aspect_target [expr {100 * $::aspect_tolerance}]]
+    set aspect [setting CORE_ASPECT_RATIO]
+    if {[llength $aspect]} {
+        lassign $aspect value source
+        item "CORE_ASPECT_RATIO" [expr {[string is double -strict $value] && abs($value * $::aspect_target - 1) <= $::aspect_tolerance}] "$value in $source, height over width [format %.3f [expr {1 / $::aspect_target}]]"
+    }
+
+    # sensor place, halo and keep-out
+    set sensors [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "droop_sensor" ? $inst : [continue]} }]
+    if {[llength $sensors] != 1} {
+        item "sensor place" 0 "[llength $sensors] droop_sensor instances"
+    } else {
+        set sensor [lindex $sensors 0]
+        set body [box_of [$sensor getBBox]]
+        set row [lindex [$block getRows] 0]
+        set site_width [[$row getSite] getWidth]
+        set row_height [[$row getSite] getHeight]
+        set x [expr {([lindex $body 0] + [lindex $body 2]) / 2.0 - [$die xMin]}]
+        set y [expr {([lindex $body 1] + [lindex $body 3]) / 2.0 - [$die yMin]}]
+        set dx [expr {$x - [$die dx] / 3.0}]
+        set dy [expr {$y - [$die dy] / 2.0}]
+        set placed [expr {[$sensor getPlacementStatus] in {PLACED FIRM LOCKED COVER}}]
+        item "sensor place" [expr {$placed && abs($dx) <= $site_width && abs($dy) <= $row_height}] [format "centre %.3f, %.3f um, off a third of the width by %.3f and half the height by %.3f (one site %.3f, one row %.3f)" [um $x] [um $y] [um $dx] [um $dy] [um $site_width] [um $row_height]]
+
+        set margin [expr {round($::halo_um * $dbu)}]
+        set halo [list [expr {[lindex $body 0] - $margin}] [expr {[lindex $body 1] - $margin}] [expr {[lindex $body 2] + $margin}] [expr {[lindex $body 3] + $margin}]]
+        set inside {}
+        foreach inst [$block getInsts] {
+            if {$inst ne $sensor && [$inst isPlaced] && [overlaps $halo [box_of [$inst getBBox]]]} { lappend inside [$inst getName] }
+        }
+        item "sensor halo" [expr {![llength $inside]}] "[llength $inside] cells within $::halo_um um of the sensor[expr {[llength $inside] ? ": [some $inside]" : ""}]"
+
+        set open {}
+        foreach layer $::keepout_layers {
+            set boxes {}
+            foreach shape [[$sensor getMaster] getObstructions] {
+                if {[[$shape getTechLayer] getName] eq $layer} { lappend boxes [placed_box $sensor [box_of $shape]] }
+            }
+            foreach mterm [[$sensor getMaster] getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    foreach shape [$mpin getGeometry] {
+                        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer} { lappend boxes [placed_box $sensor [box_of $shape]] }
+                    }
+                }
+            }
+            foreach blockage [$block getObstructions] {
+                set shape [$blockage getBBox]
+                if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer} { lappend boxes [box_of $shape] }
+            }
+            set gap [covers $body $boxes]
+            if {[llength $gap]} { lappend open "$layer at [format "%.3f, %.3f" {*}$gap]" }
+        }
+        item "sensor keep-out" [expr {![llength $open]}] [expr {[llength $open] ? "signal routing open over the sensor on [some $open]" : "[join $::keepout_layers ", "] blocked over the whole sensor"}]
+    }
+
+    # payload macros
+    set payload [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "fakeregfile_32x46" ? $inst : [continue]} }]
+    set turned [lmap inst $payload { expr {[$inst getOrient] in {R0 MY} ? [continue] : "[$inst getName] [$inst getOrient]"} }]
+    item "payload orientation" [expr {[llength $payload] == $::payload_count && ![llength $turned]}] "[llength $payload] of $::payload_count macros, [expr {[llength $turned] ? "turned: [some $turned]" : "all R0 or MY"}]"
+    set band [expr {[$core yMin] + $::south_band_share * [$core dy]}]
+    set outside [lmap inst $payload { expr {[$inst isPlaced] && [[$inst getBBox] yMax] <= $band ? [continue] : [$inst getName]} }]
+    item "payload south band" [expr {[llength $payload] && ![llength $outside]}] [format "%d macros below %.2f um (the southern %d%% of the core)%s" [expr {[llength $payload] - [llength $outside]}] [um $band] [expr {round(100 * $::south_band_share)}] [expr {[llength $outside] ? ", outside: [some $outside]" : ""}]]
+
+    # pins by edge
+    set sides {}
+    set layers {}
+    set lost {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set side ""
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                dict set layers $name [[$shape getTechLayer] getName]
+                if {[$shape yMax] >= [$die yMax]} { set side north }
+                if {[$shape yMin] <= [$die yMin]} { set side south }
+                if {[$shape xMin] <= [$die xMin]} { set side west }
+                if {[$shape xMax] >= [$die xMax]} { set side east }
+            }
+        }
+        dict set sides $name $side
+        set wanted ""
+        dict for {edge rule} $::edges {
+            foreach pattern [lindex $rule 0] { if {[string match $pattern $name]} { set wanted $edge } }
+        }
+        if {$wanted eq ""} { lappend lost $name }
+    }
+    item "pins assigned" [expr {![llength $lost]}] [expr {[llength $lost] ? "no edge planned for [some $lost]" : "every signal pin has a planned edge"}]
+    dict for {edge rule} $::edges {
+        lassign $rule patterns allowed
+        set count 0
+        set wrong {}
+        dict for {name side} $sides {
+            if {![llength [lmap pattern $patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+            incr count
+            set layer [expr {[dict exists $layers $name] ? [dict get $layers $name] : "none"}]
+            if {$side ne $edge || $layer ni $allowed} { lappend wrong "$name ([expr {$side eq "" ? "unplaced" : $side}], $layer)" }
+        }
+        item "pins $edge" [expr {$count && ![llength $wrong]}] "$count pins of [join $patterns " "] on the $edge edge, on [join $allowed " or "][expr {[llength $wrong] ? ", elsewhere: [some $wrong]" : ""}]"
+    }
+
+    # routing layers
+    set tech [[$block getDb] getTech]
+    set top_level [[$tech findLayer $::top_signal_layer] getRoutingLevel]
+    set faults {}
+    set found {}
+    foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER} {
+        set given [setting $name]
+        if {![llength $given]} continue
+        lassign $given value source
+        lappend found "$name $value ($source)"
+        set layer [$tech findLayer $value]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > $top_level} { lappend faults "$name $value" }
+    }
+    set top [setting MAX_ROUTING_LAYER]
+    if {![llength $top] || [lindex $top 0] ne $::top_signal_layer} { lappend faults "MAX_ROUTING_LAYER is not $::top_signal_layer" }
+    item "routing layers" [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "signals on M1 to $::top_signal_layer: [join $found ", "]"}]
+
+    check_chains $block
+}
+
+if {[catch check message]} {
+    item run 0 $message
+}
+puts "$items items, $failures failed"
+exit [expr {$failures ? 1 : 0}]

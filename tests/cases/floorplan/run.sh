@@ -1,0 +1,57 @@
+#!/bin/bash
+# DEF=placed.def FLOORPLAN_DEF=floorplan.def tests/cases/floorplan/run.sh
+# each item must pass on the layout and fail on a copy that carries its fault.
+set -u
+def=${DEF:-build/flow/results/asap7/torun_iq/base/3_place.def}
+floorplan=${FLOORPLAN_DEF:-build/flow/results/asap7/torun_iq/base/2_floorplan.def}
+out=build/checks/cases
+mkdir -p $out
+
+cases=(
+    "macro_r180|payload orientation|check_floorplan"
+    "macro_north|payload south band|check_floorplan"
+    "sensor_east|sensor place|check_floorplan"
+    "halo_cell|sensor halo|check_floorplan"
+    "sensor_open_m2|sensor keep-out|check_floorplan"
+    "pin_south|pins north|check_floorplan"
+    "pin_unplanned|pins assigned|check_floorplan"
+    "outline_square|outline|check_floorplan"
+    "utilization_high|utilization|check_floorplan"
+    "top_layer_m8|routing layers|check_floorplan"
+    "chain_cut|chain coverage|check_floorplan"
+    "chain_mixed|chain 0|check_floorplan"
+    "slvt_heavy|vt mix|check_vt_mix"
+)
+
+run() {
+    openroad -threads 4 -exit -no_init scripts/$1.tcl > $2 2>&1
+}
+
+failed=0
+for script in check_floorplan check_vt_mix; do
+    DEF=$def FLOORPLAN_DEF=$floorplan run $script $out/base_$script.log
+done
+for entry in "${cases[@]}"; do
+    IFS='|' read -r name item script <<< "$entry"
+    if ! DEF=$def CASE=$name OUT=$out openroad -threads 4 -exit -no_init tests/cases/floorplan/make_case.tcl > $out/$name.make.log 2>&1; then
+        echo "FAIL $name: the faulty copy was not made, see $out/$name.make.log"
+        failed=1
+        continue
+    fi
+    settings=(DEF=$out/$name.def FLOORPLAN_DEF=$floorplan)
+    [ $name = utilization_high ] && settings+=(FLOORPLAN_DEF=$out/$name.def)
+    [ -f $out/$name.lef ] && settings+=(SENSOR_LEF=$out/$name.lef)
+    [ -f $out/$name.mk ] && settings+=(CONFIG=$out/$name.mk)
+    env "${settings[@]}" openroad -threads 4 -exit -no_init scripts/$script.tcl > $out/$name.log 2>&1
+    status=$?
+    if ! grep -q "^PASS $item " $out/base_$script.log; then
+        echo "FAIL $name: '$item' does not pass on $def, so the fault shows nothing"
+        failed=1
+    elif [ $status -eq 0 ] || ! grep -q "^FAIL $item " $out/$name.log; then
+        echo "FAIL $name: '$item' was not caught (exit $status)"
+        failed=1
+    else
+        echo "PASS $name: $(grep "^FAIL $item " $out/$name.log | head -1)"
+    fi
+done
+exit $failed
