@@ -42,17 +42,21 @@ module iq_credit
   logic [6:0]                  count_total;
   logic [THREADS-1:0][ENTRIES-1:0] remaining_of_thread;
   logic [BANKS-1:0][ENTRIES-1:0]   remaining_in_bank;
-  logic [THREADS-1:0][LANES-1:0]   written_of_thread;
-  logic [BANKS-1:0][LANES-1:0]     written_in_bank;
   logic [THREADS-1:0][PORTS-1:0]   left_of_thread;
   logic [BANKS-1:0][PORTS-1:0]     left_in_bank;
-  logic [LANES-1:0]            written;
-  logic [LANES-1:0][1:0]       written_thread;
-  logic [LANES-1:0][1:0]       written_bank;
+  logic [2:0]                  written_total;
+  logic [THREADS-1:0][2:0]     written_thread;
+  logic [BANKS-1:0][2:0]       written_bank;
+  logic [THREADS-1:0][LANES-1:0] writing_thread;
+  logic [BANKS-1:0][LANES-1:0]   writing_bank;
+  logic [2:0]                  left_total;
+  logic [THREADS-1:0][2:0]     left_thread;
+  logic [BANKS-1:0][2:0]       left_bank;
   logic [PORTS-1:0]            left;
-  logic [THREADS-1:0][W-1:0]   held_thread;
-  logic [BANKS-1:0][W-1:0]     held_bank;
-  logic [W-1:0]                held_total;
+  logic signed [W-1:0]         entry_room;
+  logic signed [W-1:0]         bank_room [BANKS];
+  logic signed [W-1:0]         headroom_base [THREADS];
+  logic                        bank_carry;
   logic [THREADS-1:0][W-1:0]   reserved;
   logic [W-1:0]                reserved_total;
   logic [1:0]                  first_bank;
@@ -65,9 +69,8 @@ module iq_credit
   logic [W-1:0]                expired_total;
   logic [3:0]                  available;
   logic [1:0]                  credit_bank;
-  logic [W-1:0]                reserved_rows;
   logic [2:0]                  credits;
-  logic signed [W:0]           headroom [THREADS];
+  logic signed [W-1:0]         headroom [THREADS];
   logic [THREADS-1:0][2:0]     clamped;
   logic [4:0]                  clamped_total;
   logic [2:0]                  given_total;
@@ -94,42 +97,50 @@ module iq_credit
     end
   end
 
+  // writes of this cycle, counted now and applied in the next cycle
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      for (int l = 0; l < LANES; l++) begin
+        writing_thread[t][l] = lane_write[l] && dq_thread[l] == 2'(t);
+        writing_bank[t][l] = lane_write[l] && dq_bank[l] == 2'(t);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining_thread <= '0;
       remaining_bank <= '0;
       remaining_total <= '0;
-      written <= '0;
+      written_total <= '0;
+      written_thread <= '0;
+      written_bank <= '0;
     end else begin
       remaining_thread <= count_thread;
       remaining_bank <= count_bank;
       remaining_total <= count_total;
-      written <= lane_write;
+      written_total <= 3'($countones(lane_write));
+      for (int t = 0; t < THREADS; t++) begin
+        written_thread[t] <= 3'($countones(writing_thread[t]));
+        written_bank[t] <= 3'($countones(writing_bank[t]));
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    written_thread <= dq_thread;
-    written_bank <= dq_bank;
-  end
-
-  // occupancy and held rows at the start of this cycle
+  // Occupancy and held rows at the start of this cycle are the registered
+  // counts, plus the writes and less the picks of the cycle before.
   assign left = read_valid & ~read_flush_match;
 
   always_comb begin
-    held_total = W'(remaining_total) + W'($countones(written)) - W'($countones(left));
+    left_total = 3'($countones(left));
     for (int t = 0; t < THREADS; t++) begin
-      for (int l = 0; l < LANES; l++) begin
-        written_of_thread[t][l] = written[l] && written_thread[l] == 2'(t);
-        written_in_bank[t][l] = written[l] && written_bank[l] == 2'(t);
-      end
       for (int p = 0; p < PORTS; p++) begin
         left_of_thread[t][p] = left[p] && read_thread[p] == 2'(t);
         left_in_bank[t][p] = left[p] && read_bank[p] == 2'(t);
       end
-      held_thread[t] = W'(remaining_thread[t]) + W'($countones(written_of_thread[t])) - W'($countones(left_of_thread[t]));
-      held_bank[t] = W'(remaining_bank[t]) + W'($countones(written_in_bank[t])) - W'($countones(left_in_bank[t]));
-      occupancy[t] = held_thread[t][6:0];
+      left_thread[t] = 3'($countones(left_of_thread[t]));
+      left_bank[t] = 3'($countones(left_in_bank[t]));
+      occupancy[t] = remaining_thread[t] + 7'(written_thread[t]) - 7'(left_thread[t]);
     end
   end
 
@@ -155,12 +166,18 @@ module iq_credit
     else first_bank <= next_bank;
   end
 
-  // credit k is available if an entry and a row of its bank are left over
+  // Credit k is available if an entry and a row of its bank are left over.
+  // The rooms are taken from registers alone, and only the small changes of
+  // the cycle before are compared late.
   always_comb begin
+    entry_room = $signed(W'(ENTRIES)) - $signed(W'(remaining_total)) - $signed(W'(written_total)) - $signed(reserved_total);
+    for (int b = 0; b < BANKS; b++) begin
+      bank_room[b] = $signed(W'(ROWS)) - $signed(W'(remaining_bank[b])) - $signed(W'(written_bank[b])) - $signed(W'(reserved_total[W-1:2]));
+    end
     for (int k = 0; k < 4; k++) begin
       credit_bank = first_bank + reserved_total[1:0] + 2'(k);
-      reserved_rows = (reserved_total + W'(k)) >> 2;
-      available[k] = held_total + reserved_total + W'(k) < W'(ENTRIES) && held_bank[credit_bank] + reserved_rows < W'(ROWS);
+      bank_carry = 3'(reserved_total[1:0]) + 3'(k) > 3'd3;
+      available[k] = entry_room + $signed(W'(left_total)) > $signed(W'(k)) && bank_room[credit_bank] + $signed(W'(left_bank[credit_bank])) > $signed(W'(bank_carry));
     end
     credits = 3'd0;
     if (available[0]) credits = 3'd1;
@@ -173,7 +190,8 @@ module iq_credit
   always_comb begin
     clamped_total = '0;
     for (int t = 0; t < THREADS; t++) begin
-      headroom[t] = $signed({3'b000, quota[t]}) - $signed({1'b0, held_thread[t]}) - $signed({1'b0, reserved[t]});
+      headroom_base[t] = $signed(W'(quota[t])) - $signed(W'(remaining_thread[t])) - $signed(W'(written_thread[t])) - $signed(reserved[t]);
+      headroom[t] = headroom_base[t] + $signed(W'(left_thread[t]));
       if (headroom[t] <= 0) clamped[t] = 3'd0;
       else if (headroom[t] >= 4) clamped[t] = 3'd4;
       else clamped[t] = headroom[t][2:0];

@@ -62,6 +62,8 @@ module iq_dispatch
   output logic [LANES-1:0]                              lane_write
 );
 
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
   logic [LANES-1:0][1:0]                   arrival_bank;
   logic [2:0]                              arrivals;
   logic [LANES-1:0][PAYLOAD_BITS-1:0]      dq_payload;
@@ -76,8 +78,6 @@ module iq_dispatch
   logic [BANKS-1:0][ROW_BITS-1:0]          free_row;
   logic [BANKS-1:0][ROWS-1:0]              row_taken;
   logic [BANKS-1:0][ROWS-1:0]              row_freed;
-  localparam int INDEX_BITS = $clog2(ENTRIES);
-
   logic [ENTRIES-1:0]                      pool;
   logic [ENTRIES-1:0][2:0]                 position;
   logic [ENTRIES-1:0][2:0]                 position_step;
@@ -337,5 +337,12 @@ module iq_dispatch
   end
 
   assign write = allocate & ~dropped;
+
+  // credits promise every arrival an entry and a row of its bank
+  entry_found: assert property (@(posedge clk) disable iff (reset) (rank_used & ~candidate_valid) == '0);
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_row_check
+    row_found: assert property (@(posedge clk) disable iff (reset) !(bank_write[b] && &busy[b]));
+  end
 
 endmodule

@@ -147,6 +147,8 @@ module iq_entry_array
     end
   end
 
+  written_free: assert property (@(posedge clk) disable iff (reset) (write & (valid | zombie)) == '0);
+
   // free at the end of this cycle, leaving out this cycle's picks and flushes
   assign allocatable = (~valid & ~zombie) | release_now;
   assign remaining = valid & ~flush_match;
