@@ -63,6 +63,8 @@ module iq_entry_array
   logic [ENTRIES-1:0][ROB_BITS-1:0]            rob;
   logic [ENTRIES-1:0][SOURCES-1:0]             ready;
   logic [ENTRIES-1:0][SOURCES-1:0][LOAD_BUSES-1:0] speculative;
+  logic [ENTRIES-1:0][SOURCES-1:0][LOAD_BUSES-1:0] high_match;
+  logic [ENTRIES-1:0][SOURCES-1:0][LOAD_BUSES-1:0] low_match;
   logic [1:0]                                  release_phase;
   logic [SLOTS-1:0]                            slot_zombie;
   logic [SLOTS-1:0][1:0]                       slot_bank;
@@ -170,7 +172,8 @@ module iq_entry_array
     logic [SOURCES-1:0]                      settled_hit;
     logic [SOURCES-1:0][PORTS-1:0]           pick_hit;
     logic [SOURCES-1:0]                      ready_next;
-    logic [SOURCES-1:0][LOAD_BUSES-1:0]      load_hit;
+    logic [SOURCES-1:0][LOAD_BUSES-1:0]      high_hit;
+    logic [SOURCES-1:0][LOAD_BUSES-1:0]      low_hit;
     logic [SOURCES-1:0]                      usable;
     logic [SOURCES-1:0]                      waits_cancel0;
     logic [SOURCES-1:0]                      waits_cancel1;
@@ -228,7 +231,8 @@ module iq_entry_array
           pick_hit[s][p] = compare_tag[s] == bus_tag[p] && bus_pick_valid[p];
         end
         for (int l = 0; l < LOAD_BUSES; l++) begin
-          load_hit[s][l] = load_high[l][compare_tag[s][7:4]] & load_low[l][compare_tag[s][3:0]];
+          high_hit[s][l] = load_high[l][compare_tag[s][7:4]];
+          low_hit[s][l] = load_low[l][compare_tag[s][3:0]];
         end
         ready_next[s] = settled_hit[s] | |(pick_hit[s] & ~kill) | |(pending_load[s] & ~load_cancel);
       end
@@ -236,8 +240,14 @@ module iq_entry_array
 
     always_ff @(posedge clk) begin
       ready[e] <= ready_next;
-      speculative[e] <= load_hit;
+      high_match[e] <= high_hit;
+      low_match[e] <= low_hit;
     end
+
+    // The two nibble matches end in flops of their own, so the late load
+    // lines pass only the select of one nibble. Their and is the speculative
+    // bit.
+    assign speculative[e] = high_match[e] & low_match[e];
 
     // request and kill conditions
     always_comb begin
