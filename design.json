@@ -66,8 +66,10 @@
       "+test=flush",
       "+test=credits",
       "+test=ring",
-      "+test=resets",
-      "+test=random"
+      "+test=resets +ring_phase_ns=2.9",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +ring_phase_ns=1.3",
+      "+test=random +seed=3 +ring_phase_ns=3.6"
     ]
   },
   "spec": "doc/interface.rst",
