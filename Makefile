@@ -1,4 +1,4 @@
-ENTRIES ?= 64
+ENTRIES ?= 48
 
 BUILD := build
 FLOW_BUILD := $(BUILD)/flow
@@ -37,3 +37,8 @@ equiv: flow-equiv
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# checks of continuous integration, the project's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -22,7 +22,7 @@ Parameters
 ============ ======= =========================================================
 Name         Value   Meaning
 ============ ======= =========================================================
-``ENTRIES``  64      entries of the queue, a multiple of 4 from 48 to 80
+``ENTRIES``  48      entries of the queue; 48 to 80 in steps of 4 are supported
 ``ROWS``     32      payload rows of each bank
 ``BANKS``    4       payload write banks
 ``EXPIRY``   16      quiet cycles after which a thread's unspent credits expire

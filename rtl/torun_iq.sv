@@ -1,7 +1,7 @@
 module torun_iq
   import iq_pkg::*;
 #(
-  parameter int ENTRIES = 64
+  parameter int ENTRIES = 48
 ) (
   // north edge
   input  logic         clk,
