@@ -99,3 +99,37 @@ flow-equiv: $(FLOW_RESULTS)/3_place.v
 	sed -e 's/@THREADS@/$(EQUIV_THREADS)/' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
+
+# simulation of the testbench in poppy, with the file list taken from design.json
+BENCH_DIR := $(BUILD)/bench
+POPPY := poppy
+POPPY_THREADS := 4
+ICG_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TEST ?= workload
+PLUSARGS ?=
+
+$(BENCH_DIR)/files.f: design.json signoff/torun_iq.toml scripts/bench_files.py FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/bench_files.py > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: bench-sim bench-sizes
+bench-sim: $(BENCH_DIR)/files.f
+	$(POPPY) sim --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) --cache $(BENCH_DIR)/poppy \
+	  -v $(ICG_MODEL) -f $< --top torun_iq_tb +test=$(TEST) $(PLUSARGS) +period_ns=1.176
+
+# the sustained workload at the smallest and largest entry counts, on a copy of the top
+# whose default entry count is changed, since the bench overrides no parameter
+SIZES := 48 80
+bench-sizes: $(BENCH_DIR)/files.f
+	@for size in $(SIZES); do \
+	  mkdir -p $(BENCH_DIR)/size$$size; \
+	  sed -e "s/parameter int ENTRIES = [0-9]*/parameter int ENTRIES = $$size/" rtl/torun_iq.sv \
+	    > $(BENCH_DIR)/size$$size/torun_iq.sv; \
+	  sed -e "s|^rtl/torun_iq.sv$$|$(BENCH_DIR)/size$$size/torun_iq.sv|" $< > $(BENCH_DIR)/size$$size/files.f; \
+	  $(POPPY) sim --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) \
+	    --cache $(BENCH_DIR)/size$$size/poppy -v $(ICG_MODEL) -f $(BENCH_DIR)/size$$size/files.f \
+	    --top torun_iq_tb +test=workload +entries=$$size +period_ns=1.176 \
+	    > $(BENCH_DIR)/size$$size/workload.log 2>&1 || { tail -20 $(BENCH_DIR)/size$$size/workload.log; exit 1; }; \
+	  echo "ENTRIES $$size: $$(grep -h 'FIGURE issue_per_cycle' $(BENCH_DIR)/size$$size/workload.log) $$(tail -1 $(BENCH_DIR)/size$$size/workload.log)"; \
+	done
