@@ -45,6 +45,10 @@ lef = "views/droop_sensor.lef"
 lib = { slow = "views/droop_sensor_ss.lib", typical = "views/droop_sensor_tt.lib", fast = "views/droop_sensor_ff.lib" }
 model = ["tb/droop_sensor_pkg.sv", "tb/droop_sensor_model.sv"]
 
+[[mutants.keep]]
+module = "droop_sensor"
+reason = "the sensor model's 250 ps from clock to alarm is its function, and the mutant reader drops delays"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

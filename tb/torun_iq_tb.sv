@@ -793,9 +793,12 @@ module torun_iq_tb;
     wait fork;
   endtask
 
+  // The sensor inputs change at the falling edge. At the rising edge they would
+  // race with the sensor's own sampling, which a netlist may clock a delta later.
   task automatic alarm_for(int length);
+    @(negedge clk);
     droop_sensor_pkg::force_alarm = 1'b1;
-    cycles(length);
+    repeat (length) @(negedge clk);
     droop_sensor_pkg::force_alarm = 1'b0;
   endtask
 
