@@ -27,7 +27,7 @@ Findings of the first review
      - Entries and payload rows are allocated apart; each entry keeps a bank
        and row pointer, and a bank fills only with 32 waiting micro-ops.
      - bench run ``loads`` (long miss in one bank while other threads issue)
-     - not yet run
+     - pass, a941e4e
    * - 2
      - A load wakeup cancelled in the next cycle is caught again from the
        dispatch history, and the consumer issues without data.
@@ -36,7 +36,7 @@ Findings of the first review
        in WR is gated by the current cancel, and a catch from the current load
        bus sets the speculative bit.
      - bench run ``loads`` (cancel in D-1 to D+2 around a dispatch)
-     - not yet run
+     - pass, a941e4e
    * - 3
      - Micro-ops in the dispatch register are not counted, so a second credit
        is granted for the last free entry.
@@ -45,14 +45,14 @@ Findings of the first review
        the quota check counts the dispatch register.
      - bench assertions of the credit invariants in every run; bench run
        ``credits`` (drain to the last entry and row)
-     - not yet run
+     - pass, a941e4e
    * - 4
      - With eight cycles of forwarding a write's acknowledge can't reach the
        command byte in time.
      - serious
      - Forwarding latency of twelve ring cycles.
      - bench run ``ring`` (reads and writes at several clock phase offsets)
-     - not yet run
+     - pass, a941e4e
    * - 5
      - Every pick broadcasts at select, so consumers of loads and multiplies
        issue too early.
@@ -60,7 +60,7 @@ Findings of the first review
      - The result class decides the broadcast; the three-cycle class reserves
        the port 1 bus two cycles later.
      - bench run ``classes``; bench assertion on producer latency
-     - not yet run
+     - pass, a941e4e
    * - 6
      - A flush misses the micro-op dispatched in the flush cycle.
      - serious
@@ -68,7 +68,7 @@ Findings of the first review
        turn and ends its reservation.
      - bench run ``flush`` (flush with dispatch, select and load wakeup of the
        same thread)
-     - not yet run
+     - pass, a941e4e
    * - 7
      - The ring accepts an access while the core is in reset, and the write
        lands after reset.
@@ -77,13 +77,13 @@ Findings of the first review
        side raises no request and withdraws a pending one while it is seen.
      - bench run ``resets`` (each reset alone in mid-traffic, an access in the
        first cycle after each reset)
-     - not yet run
+     - pass, a941e4e
    * - 8
      - The kit's payload model ORs writes into the old word.
      - minor
      - The project's own macro model.
      - every bench run (every issued payload is checked)
-     - not yet run
+     - pass, a941e4e
    * - 9
      - Sign-off counts about 5.8 mW per payload macro, not the planned 1.2 mW.
      - serious
@@ -104,7 +104,7 @@ Findings of the first review
      - The raw load match ends in a speculative flop; merge and cancel act in
        the next cycle.
      - placed and signed-off timing of the load-wakeup paths
-     - not yet run
+     - open: placed slack -38.1 ps, d1cd821
    * - 12
      - The sensor's 1.5 mW can't pass through one or two M5 straps.
      - serious
@@ -131,34 +131,34 @@ Cases of the second reading
      - Unspent credits expire after 16 quiet cycles, at rename and in the
        queue alike.
      - bench run ``credits`` (idle threads, quota move, busy thread grows)
-     - not yet run
+     - pass, a941e4e
    * - 2
      - A flushed three-cycle micro-op picked in F+1 broadcasts in F+3 and
        wakes a consumer of the reused tag.
      - A tag freed by a flush in F is not reused in a micro-op dispatched
        before F+5 (an interface rule on rename).
      - bench run ``flush``
-     - not yet run
+     - pass, a941e4e
    * - 3
      - Younger three-cycle micro-ops starve an older single-cycle one on
        port 1 through the bus reservation.
      - While port 1's bus is reserved, port 1 grants its oldest requester only
        if it is not single-cycle, and nothing otherwise.
      - bench run ``classes`` (starvation stream)
-     - not yet run
+     - pass, a941e4e
    * - 4
      - Rename's ready bits could rest on a cancelled load wakeup, or miss an
        uncancelled one.
      - Rename's ready bits cover wakeups up to D-2 with cancels up to D-1
        applied; the queue catches D-1 to D+1.
      - bench run ``loads``
-     - not yet run
+     - pass, a941e4e
    * - 5
      - A full-thread flush misses the youngest of 128 micro-ops in flight.
      - Younger is a difference of 1 to 128.
      - bench run ``flush`` (128 in flight, flush at the index before the
        oldest)
-     - not yet run
+     - pass, a941e4e
    * - 6
      - Back-to-back ring writes every six cycles outrun the four-phase
        handshake and are reported failed though carried out.
@@ -166,4 +166,4 @@ Cases of the second reading
        that can't be raised in time is dropped, so the acknowledge bit is
        always true.
      - bench run ``ring`` (bursts at the eight-cycle spacing)
-     - not yet run
+     - pass, a941e4e
