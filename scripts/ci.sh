@@ -36,7 +36,7 @@ step equivalence make equiv
 step signoff_early signoff run signoff/torun_iq.toml --early "$placed_def"
 step floorplan openroad -exit -no_init scripts/check_floorplan.tcl
 step vt_mix openroad -exit -no_init scripts/check_vt_mix.tcl
-step floorplan_faults sh tests/cases/floorplan/run.sh
+step floorplan_faults bash tests/cases/floorplan/run.sh
 
 if [ -n "$failed_steps" ]; then
   echo "failed:$failed_steps"
