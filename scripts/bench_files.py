@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# writes the simulator's file list from design.json: the RTL without the
-# sensor stub, the macro models, then the bench
 import json
 import sys
 import tomllib
@@ -15,6 +13,7 @@ for macro in config.get("macro", []):
         models.append(model)
     stubs.add(macro["name"])
 
+# the stubs of macros give way to their models
 rtl = [path for path in design["files"] if path.rsplit("/", 1)[-1][:-3] not in stubs]
 for path in rtl + models + design["bench"]["files"]:
     print(path)

@@ -1,6 +1,4 @@
 #!/bin/bash
-# runs each step of continuous integration, keeps going after a failure,
-# and ends on a line of passed and failed steps
 set -u
 cd "$(dirname "$0")/.."
 
