@@ -467,6 +467,9 @@ released. While a domain is in internal reset no port of that domain accepts a
 transfer, and its outputs are at their reset values from the cycle after the
 first edge of the internal reset until the domain leaves reset.
 
+At power-up both resets are applied. A reset of one domain alone, as below,
+assumes that the other domain has been reset since power-up.
+
 Core reset alone. While the core domain is in reset every entry is empty, no
 credits are granted (``credit_count`` is 0), every unspent credit is dropped at
 both ends, the bank order restarts at bank 0, the issue and issued-tag outputs
