@@ -35,6 +35,10 @@ step signoff_early signoff run signoff/torun_iq.toml --early "$placed_def"
 step floorplan openroad -exit -no_init scripts/check_floorplan.tcl
 step vt_mix openroad -exit -no_init scripts/check_vt_mix.tcl
 step floorplan_faults bash tests/cases/floorplan/run.sh
+step scan_shift make scan-shift
+step scan_shift_faults bash tests/cases/scan_shift/run.sh
+step reset_sim make reset-sim
+step reset_sim_faults bash tests/cases/reset_sim/run.sh
 
 if [ -n "$failed_steps" ]; then
   echo "failed:$failed_steps"
