@@ -19,6 +19,11 @@ package iq_load_pipe_pkg;
     int spurious_cancel_rate;
     bit stopped;
 
+    // the same tag on both buses in one cycle, and a cancel of only one of them
+    int double_rate;
+    int split_cancel_rate;
+    bit split_bus;
+
     iq_uop      waiting [$];
     int         due [$];
 
@@ -39,6 +44,8 @@ package iq_load_pipe_pkg;
     int cancels;
     int spurious_cancels;
     int long_misses;
+    int doubles;
+    int split_cancels;
 
     function new(iq_random random);
       this.random = random;
@@ -51,12 +58,17 @@ package iq_load_pipe_pkg;
       long_max = 400;
       spurious_cancel_rate = 0;
       stopped = 0;
+      double_rate = 0;
+      split_cancel_rate = 0;
+      split_bus = 0;
       for (int t = 0; t < 4; t++)
         long_miss_rate[t] = 0;
       wakeups = 0;
       cancels = 0;
       spurious_cancels = 0;
       long_misses = 0;
+      doubles = 0;
+      split_cancels = 0;
       reset();
     endfunction
 
@@ -91,15 +103,18 @@ package iq_load_pipe_pkg;
       int bus;
       effective.delete();
 
-      // cancels of the wakeups of the cycle before
+      // cancels of the wakeups of the cycle before; a load woken on both buses
+      // returns again only if both wakeups are cancelled
       for (int p = 0; p < 2; p++) begin
         cancel[p] = 1'b0;
         if (woke_before[p]) begin
           if (cancel_next[p]) begin
+            bit twice;
             cancel[p] = 1'b1;
             cancels++;
             woke_load[p].cancels.push_back(cycle);
-            if (!woke_load[p].flushed) begin
+            twice = woke_before[1 - p] && woke_load[1 - p] == woke_load[p];
+            if (!woke_load[p].flushed && !(twice && (!cancel_next[1 - p] || p == 1))) begin
               waiting.push_back(woke_load[p]);
               due.push_back(cycle - 1 + random.range(miss_min, miss_max));
             end
@@ -133,6 +148,19 @@ package iq_load_pipe_pkg;
         woke_now[bus] = waiting[i];
         cancel_next[bus] = random.chance(cancel_rate);
         wakeups++;
+        if (double_rate > 0 && !wake_valid[1 - bus] && random.chance(double_rate)) begin
+          wake_valid[1 - bus] = 1'b1;
+          wake_tag[1 - bus] = waiting[i].dest;
+          woke_now[1 - bus] = waiting[i];
+          cancel_next[1 - bus] = random.chance(cancel_rate);
+          doubles++;
+          if (random.chance(split_cancel_rate)) begin
+            cancel_next[split_bus] = 1'b1;
+            cancel_next[!split_bus] = 1'b0;
+            split_bus = !split_bus;
+            split_cancels++;
+          end
+        end
         waiting.delete(i);
         due.delete(i);
         i--;

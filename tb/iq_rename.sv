@@ -34,6 +34,11 @@ package iq_rename_pkg;
     bit forced_full;
     logic [7:0] forced_index;
 
+    // flushes that a test asks for: the whole thread, or at an index once the thread is empty
+    bit         whole_asked [4];
+    bit         index_asked [4];
+    logic [7:0] asked_index [4];
+
     // credits as rename holds them
     int spendable [4];
     int quiet [4];
@@ -103,6 +108,9 @@ package iq_rename_pkg;
         no_loads[t] = 0;
         flush_rate[t] = 0;
         expiries[t] = 0;
+        whole_asked[t] = 0;
+        index_asked[t] = 0;
+        asked_index[t] = '0;
         next_rob[t] = 8'(random.range(0, 255));
       end
       for (int p = 0; p < 4; p++) begin
@@ -452,6 +460,18 @@ package iq_rename_pkg;
         forced_dropped = 0;
         foreach (flushed_now[i])
           forced_dropped += int'(flushed_now[i].dropped);
+      end
+      for (int t = 0; t < 4; t++) begin
+        if (flush_valid[t])
+          continue;
+        if (whole_asked[t] && rob[t].size() > 0) begin
+          full_flushes++;
+          flush_thread(t, rob[t][0].rob - 8'd1);
+        end else if (index_asked[t] && rob[t].size() == 0) begin
+          flush_thread(t, asked_index[t]);
+          index_asked[t] = 0;
+        end
+        whole_asked[t] = 0;
       end
       for (int t = 0; t < 4; t++) begin
         bit lane_here;

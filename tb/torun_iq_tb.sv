@@ -1112,11 +1112,14 @@ module torun_iq_tb;
     cycles(800);
   endtask
 
-  // loads: a long miss in one bank, and cancels around dispatch
+  // loads: a long miss in one bank, cancels around dispatch, and wakeups on both buses
   task automatic run_loads();
     int issued_start;
     int credits_start;
     int most_waiting;
+    iq_request blocker;
+    int waited;
+    int split_picks;
     traffic_mixed();
     rename.bank_mask[0] = 4'b0001;
     rename.depend_rate[0] = 900;
@@ -1158,7 +1161,11 @@ module torun_iq_tb;
     pipe.miss_min = 1;
     pipe.miss_max = 6;
     pipe.spurious_cancel_rate = 30;
+    pipe.double_rate = 100;
+    pipe.split_cancel_rate = 500;
     cycles(3000);
+    pipe.double_rate = 0;
+    pipe.split_cancel_rate = 0;
     count_cancel_bins();
     require("cancels one cycle before a consumer's dispatch", cancel_bin[0], 3);
     require("cancels in the cycle of a consumer's dispatch", cancel_bin[1], 3);
@@ -1167,12 +1174,83 @@ module torun_iq_tb;
     require("a wakeup and a cancel on one bus in one cycle", wake_and_cancel_same_bus, 3);
     require("cancels after a cycle without a wakeup", pipe.spurious_cancels, 3);
     require("picks killed by a load cancel", u_model.killed_picks, 5);
+    require("wakeups on both load buses", pipe.doubles, 20);
+
+    // A consumer woken by both load buses, one of which is then cancelled, is picked in
+    // the next cycle and not killed. Micro-ops waiting on a long miss hold all but eleven
+    // entries, so the consumer sits deep in the queue, alone on its port.
+    drain();
+    rename.hold_random = 1;
+    pipe.long_miss_rate[0] = 1000;
+    pipe.long_min = 3000;
+    pipe.long_max = 3000;
+    group_id++;
+    blocker = request(0, 3, 2);
+    rename.requests.push_back(blocker);
+    waited = 0;
+    while (issue_of(blocker) == NEVER && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    pipe.long_miss_rate[0] = 0;
+    for (int k = 0; k < entries - 11; k++) begin
+      iq_request filler;
+      if (k % 4 == 0)
+        group_id++;
+      filler = request(k % 4, k % 4, 0);
+      filler.producer1 = blocker.uop.id;
+      rename.requests.push_back(filler);
+    end
+    waited = 0;
+    while (rename.requests.size() > 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    cycles(4);
+    pipe.hit_min = 12;
+    pipe.hit_max = 12;
+    pipe.double_rate = 1000;
+    pipe.split_cancel_rate = 1000;
+    split_picks = 0;
+    for (int round = 0; round < 4; round++) begin
+      iq_request load;
+      iq_request consumer;
+      group_id++;
+      load = request(1, 3, 2);
+      rename.requests.push_back(load);
+      waited = 0;
+      while (issue_of(load) == NEVER && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      cycles(4);
+      group_id++;
+      consumer = request(2, round % 3, 0);
+      if (round < 2)
+        consumer.source2 = load;
+      else
+        consumer.source1 = load;
+      rename.requests.push_back(consumer);
+      waited = 0;
+      while (issue_of(consumer) == NEVER && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (load.uop.cancels.size() == 1 && issue_of(consumer) == load.uop.wake_cycle + 3)
+        split_picks++;
+      cycles(4);
+    end
+    require("consumers picked after one of two wakeups was cancelled", split_picks, 4);
+    pipe.double_rate = 0;
+    pipe.split_cancel_rate = 0;
+    pipe.expedite(cycle);
   endtask
 
-  // flush: races with dispatch, select and wakeup, and a whole thread of 128
+  // flush: races with dispatch, select and wakeup, a whole thread of 128, and a full queue
   task automatic run_flush();
     iq_request load;
     int waited;
+    int full_queue_flushes;
     traffic_mixed();
     for (int t = 0; t < 4; t++)
       rename.flush_rate[t] = 12;
@@ -1247,10 +1325,51 @@ module torun_iq_tb;
     cycles(300);
     require("flushed tags dispatched again five cycles after the flush", rename.reuse_at_limit, 1);
     rename.no_loads[0] = 0;
+
+    // A full queue flushed whole, twice. The indices restart at 64 and then at 192, so
+    // bit 6 of every index in the queue is set and decides the side of the flush.
+    full_queue_flushes = 0;
+    for (int round = 0; round < 2; round++) begin
+      drain();
+      rename.hold_random = 1;
+      for (int t = 0; t < 4; t++) begin
+        rename.index_asked[t] = 1;
+        rename.asked_index[t] = round == 0 ? 8'd63 : 8'd191;
+      end
+      waited = 0;
+      while ((rename.index_asked[0] || rename.index_asked[1] || rename.index_asked[2] || rename.index_asked[3])
+             && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      traffic_mixed();
+      for (int t = 0; t < 4; t++)
+        rename.depend_rate[t] = 1000;
+      rename.depend_window = 1000;
+      rename.load_preference = 1000;
+      pipe.stopped = 1;
+      waited = 0;
+      while (u_model.queue_count < entries && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (u_model.queue_count == entries)
+        full_queue_flushes++;
+      rename.hold_random = 1;
+      cycles(2);
+      for (int t = 0; t < 4; t++)
+        rename.whole_asked[t] = 1;
+      cycles(2);
+      pipe.stopped = 0;
+      traffic_mixed();
+      cycles(200);
+    end
+    require("whole-thread flushes of a full queue", full_queue_flushes, 2);
   endtask
 
-  // credits: the last entry, the last row of a bank, quota moves and expiry
+  // credits: the last entry, the last row of each bank, quota moves, the move rule and expiry
   task automatic run_credits();
+    logic [31:0] data;
     stall_limit = 0;
 
     // every entry held or reserved
@@ -1266,33 +1385,38 @@ module torun_iq_tb;
     pipe.stopped = 0;
     cycles(300);
 
-    // every row of bank 0 held or reserved by thread 0
-    rename.hold_random = 1;
-    wait_quiet();
-    write_quota(0, 40);
-    for (int t = 1; t < 4; t++)
-      write_quota(t, 8);
-    traffic_mixed();
-    rename.depend_window = 64;
-    rename.bank_mask[0] = 4'b0001;
-    rename.depend_rate[0] = 1000;
-    for (int t = 1; t < 4; t++) begin
-      rename.bank_mask[t] = 4'b1110;
-      rename.no_loads[t] = 1;
-      rename.depend_rate[t] = 200;
+    // every row of each bank in turn held or reserved by thread 0, whose loads return
+    // late enough that each row it gives back is taken again at once
+    for (int b = 0; b < 4; b++) begin
+      rename.hold_random = 1;
+      wait_quiet();
+      write_quota(0, 40);
+      for (int t = 1; t < 4; t++)
+        write_quota(t, 8);
+      traffic_mixed();
+      rename.depend_window = 64;
+      rename.load_preference = 700;
+      rename.bank_mask[0] = 4'(1 << b);
+      rename.depend_rate[0] = 1000;
+      for (int t = 1; t < 4; t++) begin
+        rename.bank_mask[t] = ~4'(1 << b);
+        rename.no_loads[t] = 1;
+        rename.depend_rate[t] = 200;
+      end
+      pipe.long_miss_rate[0] = 1000;
+      pipe.long_min = 60;
+      pipe.long_max = 200;
+      cycles(500);
+      require($sformatf("cycles with every row of bank %0d held or reserved", b), checks.bank_full_cycles[b], 1);
+      pipe.long_miss_rate[0] = 0;
+      pipe.expedite(cycle);
+      for (int t = 0; t < 4; t++) begin
+        rename.bank_mask[t] = 4'b1111;
+        rename.no_loads[t] = 0;
+      end
+      rename.load_preference = 0;
+      cycles(100);
     end
-    pipe.long_miss_rate[0] = 1000;
-    pipe.long_min = 3000;
-    pipe.long_max = 3000;
-    cycles(500);
-    require("cycles with every row of bank 0 held or reserved", checks.bank_full_cycles[0], 1);
-    pipe.long_miss_rate[0] = 0;
-    pipe.expedite(cycle);
-    for (int t = 0; t < 4; t++) begin
-      rename.bank_mask[t] = 4'b1111;
-      rename.no_loads[t] = 0;
-    end
-    cycles(300);
     stall_limit = 600;
 
     // quota moves with credits in flight; thread 3 idles and donates
@@ -1318,6 +1442,39 @@ module torun_iq_tb;
     require("entries of thread 0 above its starting quota", occupancy_max[0], entries / 4 + 1);
     require("expiries of the idle thread's credits", rename.expiries[3], 1);
     pipe.long_miss_rate[0] = 0;
+
+    // The move rule with every thread idle, where only a quota of 0 stalls. Thread 3
+    // receives, and thread 0 gives because it wins the tie of spares with thread 1.
+    rename.hold_random = 1;
+    wait_quiet();
+    write_interval(0);
+    write_quota(0, 16);
+    write_quota(1, 16);
+    write_quota(2, 8);
+    write_quota(3, 0);
+    write_interval(200);
+    cycles(200);
+    write_interval(0);
+    ring_expect(8'h00, 32'd12);
+    ring_expect(8'h01, 32'd16);
+    ring_expect(8'h02, 32'd8);
+    ring_expect(8'h03, 32'd4);
+
+    // A receiver is never its own donor. Thread 0 stalls at a quota of 0 until its quota
+    // is raised, so it has the largest spare, and no other thread can give at a quota of 4.
+    write_quota(0, 0);
+    for (int t = 1; t < 4; t++)
+      write_quota(t, 4);
+    write_interval(300);
+    cycles(100);
+    write_quota(0, 16);
+    cycles(150);
+    write_interval(0);
+    ring_read(8'h08, data);
+    require("stall cycles of thread 0 before its quota was raised", int'(data), 100);
+    ring_expect(8'h00, 32'd16);
+    ring_expect(8'h01, 32'd4);
+
     write_interval(512);
     for (int t = 0; t < 4; t++)
       write_quota(t, entries / 4);
@@ -1404,7 +1561,7 @@ module torun_iq_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // resets: each alone in mid-traffic, and accesses right after each
+  // resets: each alone in mid-traffic, a request left high across a core reset, and accesses right after each
   task automatic run_resets();
     traffic_mixed();
     for (int t = 0; t < 4; t++)
@@ -1443,6 +1600,25 @@ module torun_iq_tb;
       end
     join
     ring_expect(8'h04, 32'd512);
+    cycles(200);
+
+    // A write whose request is high when a short core reset starts is never carried out
+    // afterwards, because the core waits to see the request low after its reset.
+    for (int k = 0; k < 3; k++) begin
+      fork
+        begin
+          bit acknowledged;
+          u_ring.write_register(8'h00, 32'd5, acknowledged);
+        end
+        begin
+          wait (u_ring.request);
+          cycles(k);
+          core_reset(8);
+        end
+      join
+      cycles(20);
+      ring_expect(8'h00, 32'(entries / 4));
+    end
     cycles(200);
 
     // ring reset alone with a packet in flight, then a write from the first ring cycle out of it
