@@ -99,12 +99,12 @@ quota falls.
 Clocks and resets
 -----------------
 
-=========== ========= ============================================================
-Clock       Period    Use
-=========== ========= ============================================================
-``clk``     1.176 ns  the queue, the registers, the sensor
-``ring_clk``4.0 ns    the ring node; asynchronous to ``clk``
-=========== ========= ============================================================
+============ ========= ============================================================
+Clock        Period    Use
+============ ========= ============================================================
+``clk``      1.176 ns  the queue, the registers, the sensor
+``ring_clk`` 4.0 ns    the ring node, asynchronous to ``clk``
+============ ========= ============================================================
 
 In scan shift both clocks run at 10 ns. The two domains meet only in the ring
 handshake: the request crosses to ``clk`` through ``sync_2ff`` with the
