@@ -27,7 +27,7 @@ routing overflow and DRC have not been measured. Areas are the core area.
      - not routed
      - not routed
      - 11,311 (cells)
-     - ``sizing.rst``
+     - record Sizing
    * - sizing at 48, 52 and 64 entries
      - cdc58fb
      - synthesis
@@ -37,7 +37,7 @@ routing overflow and DRC have not been measured. Areas are the core area.
      - not routed
      - not routed
      - 8,426, 8,980, 10,933 (cells)
-     - ``sizing.rst``
+     - record Sizing
    * - placement, 64 entries
      - 516b300 with later RTL edits
      - detailed placement
@@ -47,7 +47,7 @@ routing overflow and DRC have not been measured. Areas are the core area.
      - not routed
      - not routed
      - about 24,400
-     - ``placement.rst``
+     - record Placement
    * - placement, 48 entries
      - d1cd821
      - detailed placement
@@ -57,4 +57,4 @@ routing overflow and DRC have not been measured. Areas are the core area.
      - not routed
      - not routed
      - 19,285
-     - ``placement.rst``
+     - record Placement
