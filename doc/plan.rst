@@ -179,6 +179,15 @@ the core is about 16,400 um2, or about 162 x 101 um. The figures of the
 synthesized netlist replace these estimates in the floorplan script, which
 computes the outline from the netlist's area.
 
+Trial synthesis gave 73,600 cells at 64 entries, about half again the plan, so
+the entry count was set to 48, the accepted count nearest 50,000 cells (54,200
+cells). At 48 entries the cells take 7,026 um2 and the scan flops add 406 um2.
+With the macros (1,634 um2) and the sensor with its halo (169 um2) at 48%,
+the core is 19,285 um2, 176.8 x 109.1 um, and the die 181.1 x 113.4 um with a
+2.16 um margin on each side. The south band is the macros' 16.8 um height plus
+their halo, and the gap between the two pairs of port groups is about 49 um
+wide, for the load and issued-tag pins and the predecode.
+
 ================ ==============================================================
 Region           Contents
 ================ ==============================================================
