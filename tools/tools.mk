@@ -50,7 +50,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
 	SENSOR_LEF=$(abspath $(SENSOR_LEF)) SENSOR_LIB=$(abspath $(SENSOR_LIB)) YOSYS_DEPENDENCIES= \
-	PRE_RESIZE_TCL=$(CURDIR)/tools/place_price.tcl
+	SENSOR_FAST_LIB=$(abspath $(SENSOR_FAST_LIB)) \
+	PRE_RESIZE_TCL=$(CURDIR)/tools/place_price.tcl ROUTER_TCL=$(CURDIR)/tools/router.tcl \
+	CTS_BOUND="$(CTS_BOUND)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl
+
+# laypnr's tree builder spends skew on timing unless bounded, in ps
+CTS_BOUND := -max_skew 30
 
 FLOW_INPUTS = $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -73,6 +78,22 @@ flow-place: $(FLOW_INPUTS)
 	$(ORFS) place
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_3_place_gp.def \
 	  $(FLOW_RESULTS)/3_place.v
+
+# clock tree, routing and GDS, each stage with its DEF; a stage whose inputs changed starts again
+.PHONY: flow-cts flow-route flow-final flow-gds
+flow-cts: flow-place
+	$(ORFS) cts
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_cts.def
+
+flow-route: flow-cts
+	$(ORFS) route
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/5_route.def
+
+flow-final: flow-route
+	$(ORFS) $(addprefix $(CURDIR)/$(FLOW_RESULTS)/,6_final.def 6_final.v 6_final.sdc)
+
+flow-gds: flow-final
+	$(ORFS) gds
 
 # equivalence of the placed netlist with the RTL: eqcheck refuses linked paths and inputs in
 # its working folder, so it runs in the real build folder with its inputs one folder below
