@@ -8,8 +8,9 @@ FUNC_SDC ?= constraints/func.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 SENSOR_LEF ?= views/droop_sensor.lef
 SENSOR_LIB ?= views/droop_sensor_ss.lib
+SENSOR_FAST_LIB ?= views/droop_sensor_ff.lib
 
-.PHONY: all synth floorplan place picture ci-flow equiv clean-flow FORCE
+.PHONY: all synth floorplan place cts route final gds picture ci-flow equiv clean-flow FORCE
 
 all: place
 
@@ -21,6 +22,14 @@ synth: $(SYNTH_NETLIST)
 floorplan: flow-floorplan
 
 place: flow-place
+
+cts: flow-cts
+
+route: flow-route
+
+final: flow-final
+
+gds: flow-gds
 
 picture: $(FLOW_RESULTS)/3_place.def
 	PICTURE_DEF=$< PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -42,3 +51,14 @@ clean-flow:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# netlist simulations: a pattern through every scan chain, and each reset in four states
+SIM_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+SCAN_BUILD := $(BUILD)/scan
+
+.PHONY: scan-shift reset-sim
+scan-shift:
+	scripts/scan_shift.sh $(SIM_NETLIST) $(SCAN_BUILD)/shift
+
+reset-sim:
+	scripts/reset_sim.sh $(SIM_NETLIST) $(SCAN_BUILD)/reset

@@ -14,6 +14,7 @@ export SYNTH_NETLIST_FILES ?= $(error SYNTH_NETLIST_FILES is not set)
 export SDC_FILE ?= $(error SDC_FILE is not set)
 export SENSOR_LEF ?= $(error SENSOR_LEF is not set)
 export SENSOR_LIB ?= $(error SENSOR_LIB is not set)
+export SENSOR_FAST_LIB ?= $(error SENSOR_FAST_LIB is not set)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SENSOR_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(SENSOR_LIB)
@@ -50,6 +51,37 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
+# slow and fast corners together from the clock tree on, the placement keeps the slow one
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(SENSOR_FAST_LIB)
+ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+endif
+
+# the flow unsets SDC_FILE after synthesis, so the hooks read the constraints by this name
+export CONSTRAINTS_SDC := $(SDC_FILE)
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# a tree of LVT buffers is shorter, which cuts the on-chip variation between its branches.
+# The tree builder's own bound on skew comes in as CTS_BOUND.
+CTS_BOUND ?= $(error CTS_BOUND is not set)
+export CTS_ARGS = -buf_list "BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L" $(CTS_BOUND)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_route.tcl
+
+# detailed route, fill and final report
+# the flow unsets HOLD_SLACK_MARGIN for detailed routing, whose repair reads it by this name
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export GDS_ALLOW_EMPTY = fakeregfile_32x46|droop_sensor
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_final.tcl
+
 # a changed hook restarts its own stage
 stage_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(stage_results)/1_synth.odb: $(FLOW_DIR)/check_sdc.tcl
@@ -59,3 +91,8 @@ $(stage_results)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan.tcl
 $(stage_results)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(stage_results)/3_4_place_resized.odb: $(FLOW_DIR)/repair_place.tcl $(PRE_RESIZE_TCL)
 $(stage_results)/3_5_place_dp.odb: $(FLOW_DIR)/report_place.tcl
+$(stage_results)/4_1_cts.odb: $(FLOW_DIR)/config.mk $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/summary.tcl $(ROUTER_TCL)
+$(stage_results)/5_1_grt.odb: $(FLOW_DIR)/report_route.tcl $(FLOW_DIR)/summary.tcl
+$(stage_results)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final.tcl \
+  $(FLOW_DIR)/report_final.tcl $(FLOW_DIR)/summary.tcl
