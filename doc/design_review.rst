@@ -104,7 +104,8 @@ Findings of the first review
      - The raw load match ends in a speculative flop; merge and cancel act in
        the next cycle.
      - placed and signed-off timing of the load-wakeup paths
-     - open: placed slack -38.1 ps, d1cd821
+     - pass by 0.4 ps at sign-off (slack check, routed, c211930); placed
+       -38.1 ps, d1cd821
    * - 12
      - The sensor's 1.5 mW can't pass through one or two M5 straps.
      - serious

@@ -1,9 +1,10 @@
 Runs
 ====
 
-One line for each run that decided something. Figures come from the flow's
-reports at the slow corner with ideal clocks (no clock tree yet), so hold,
-routing overflow and DRC have not been measured. Areas are the core area.
+One line for each run that decided something. Setup figures are at the slow
+corner and hold at the fast one. Synthesis and placement figures have ideal
+clocks, so hold, routing overflow and DRC are measured only from the clock
+tree on. Areas are the core area.
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +59,23 @@ routing overflow and DRC have not been measured. Areas are the core area.
      - not routed
      - 19,285
      - record Placement
+   * - clock tree, stock RVT buffers
+     - c211930 (settings since changed)
+     - clock tree, global route
+     - -87.6 (tree), -76.9 (global route)
+     - -21.77, -20.81
+     - +1.8, +3.9 (FF)
+     - 157 edges over adjusted capacity
+     - not routed
+     - 19,285
+     - record Clock tree and routing
+   * - routed, LVT clock buffers
+     - c211930
+     - GDS
+     - -38.6 in the flow (``scan_en`` ends, untimed at sign-off); sign-off +0.4
+     - -0.20 in the flow
+     - +13.3 (FF, sign-off)
+     - 100 edges over adjusted capacity, none short of tracks
+     - 0 router violations; deck not run
+     - 19,285
+     - record Clock tree and routing
