@@ -89,12 +89,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # a 64-core die draws its core current through micro-bumps at a 40 um pitch, VDD and VSS in
 # a checkerboard. Each bump's 16 um pad lands on the M9 straps of its net beneath it, and each
 # such strap is fed at the bump's centre line. Over this block the bumps stand at x = 20, 60,
-# 100, 140, 180 and y = 20, 60, 100 um, VDD where column and row numbers add up to an even number.
+# 100, 140, 180 and y = 20, 60, 100 um, VDD where column and row numbers add up to an even
+# number. The VSS bump at (180, 60) covers no VSS strap of this block and feeds it nothing.
 [power]
 mode = "func"
-sources.VDD = [["M9", 22.36, 20.0], ["M9", 97.96, 20.0], ["M9", 173.56, 20.0], ["M9", 184.36, 20.0],
+sources.VDD = [["M9", 22.36, 20.0], ["M9", 97.96, 20.0], ["M9", 173.56, 20.0],
                ["M9", 54.76, 60.0], ["M9", 65.56, 60.0], ["M9", 141.16, 60.0],
-               ["M9", 22.36, 100.0], ["M9", 97.96, 100.0], ["M9", 173.56, 100.0], ["M9", 184.36, 100.0]]
+               ["M9", 22.36, 100.0], ["M9", 97.96, 100.0], ["M9", 173.56, 100.0]]
 sources.VSS = [["M9", 60.16, 20.0], ["M9", 135.76, 20.0], ["M9", 146.56, 20.0],
-               ["M9", 16.96, 60.0], ["M9", 27.76, 60.0], ["M9", 92.56, 60.0], ["M9", 103.36, 60.0], ["M9", 178.96, 60.0],
+               ["M9", 16.96, 60.0], ["M9", 27.76, 60.0], ["M9", 92.56, 60.0], ["M9", 103.36, 60.0],
                ["M9", 60.16, 100.0], ["M9", 135.76, 100.0], ["M9", 146.56, 100.0]]
