@@ -62,3 +62,8 @@ scan-shift:
 
 reset-sim:
 	scripts/reset_sim.sh $(SIM_NETLIST) $(SCAN_BUILD)/reset
+
+# the layout from this checkout to GDS, the whole sign-off run and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh

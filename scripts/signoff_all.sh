@@ -1,0 +1,43 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff_all
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+  name=$1
+  shift
+  start=$(date +%s)
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    result=PASS
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+  fi
+  echo "$result $name ($(( $(date +%s) - start )) s)"
+}
+
+final_netlist=build/flow/results/asap7/torun_iq/base/6_final.v
+
+# layout from a clean build, then the sign-off command and the project's own checks
+step layout make gds
+step signoff signoff run signoff/torun_iq.toml -j 8
+grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" "$log_dir/signoff.log"
+step sensor_views python3 scripts/check_sensor_views.py
+step floorplan openroad -exit -no_init scripts/check_floorplan.tcl
+step vt_mix openroad -exit -no_init scripts/check_vt_mix.tcl
+step scan_shift make scan-shift SIM_NETLIST="$final_netlist"
+step reset_sim make reset-sim SIM_NETLIST="$final_netlist"
+step bench_sizes make bench-sizes
+
+if [ -n "$failed_steps" ]; then
+  echo "failed:$failed_steps"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
