@@ -90,13 +90,14 @@ Findings of the first review
      - The south band's grid is designed for 5.8 mW per macro, with two M5
        straps per rail across each macro; macro clocks are gated.
      - sign-off ``power`` and ``ir`` on the routed design
-     - not yet run (no routed design)
+     - open: 74.5 mV (10.6%) on VDD and 86.5 mV (12.4%) on VSS at the
+       macros, 023b7aa
    * - 10
      - M6 and M8 straps have no connection, because both are horizontal.
      - serious
      - Vertical M7 straps at a coarse pitch.
      - sign-off ``grid`` and ``ir``
-     - not yet run (no routed design)
+     - grid passes; ir open (see finding 9), 023b7aa
    * - 11
      - The 765 ps load wakeup does not fit with merge and cancel gates in front
        of the ready flop.
@@ -104,15 +105,16 @@ Findings of the first review
      - The raw load match ends in a speculative flop; merge and cancel act in
        the next cycle.
      - placed and signed-off timing of the load-wakeup paths
-     - pass by 0.4 ps at sign-off (slack check, routed, c211930); placed
-       -38.1 ps, d1cd821
+     - open: -1.1 ps at sign-off, 023b7aa (+0.4 ps on the layout of
+       c211930, -38.1 ps placed)
    * - 12
      - The sensor's 1.5 mW can't pass through one or two M5 straps.
      - serious
      - An M6 strap along the sensor's north edge on each rail, stitched by M5
        stubs about every 0.5 um.
      - sign-off ``ir``, drop at the sensor's pins
-     - not yet run (no routed design)
+     - open: 25.6 mV (3.7%) on VDD and 26.1 mV (3.7%) on VSS at its pins,
+       023b7aa
 
 Cases of the second reading
 ---------------------------

@@ -79,3 +79,13 @@ tree on. Areas are the core area.
      - 0 router violations; deck not run
      - 19,285
      - record Clock tree and routing
+   * - routed, grid with spaced V6 cuts
+     - 023b7aa
+     - GDS, whole sign-off
+     - sign-off -1.1 (two load-wakeup ends)
+     - -0.0011 at sign-off
+     - +13.9 (FF, sign-off)
+     - not recorded
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - record Whole sign-off
