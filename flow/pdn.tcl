@@ -48,8 +48,11 @@ add_pdn_stripe -grid core -layer M6 -width $sensor_width -spacing [expr {$pin_ga
 
 # M6 and M8 both run east-west, so M7 carries straps between them
 add_pdn_stripe -grid core -layer M7 -width 0.288 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 0.8 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 10.8 -offset 4.0
+
+# M8 and M9 carry the bump current across the block. Straps are at the deck's 2 um
+# maximum width, and 1 um apart as the wide-metal spacing requires.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -57,12 +60,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts of an array stand 45 nm apart at least, wider than the default array
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9}
+# the default V8 array under a 2 um crossing is not streamed as drawn
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# payload macros: their M4 supply pins meet the core M5 straps
+# payload macros: each draws up to 8 mA at the centre of its M4 pin lines, so the
+# straps over them are denser than the core's on M5 to M7
 define_pdn_grid -name payload -macro -cells fakeregfile_32x46 -voltage_domains CORE \
   -orient {R0 MY} -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid payload -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.3
+add_pdn_stripe -grid payload -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid payload -layer M7 -width 0.288 -spacing 0.504 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid payload -layers {M4 M5}
+add_pdn_connect -grid payload -layers {M5 M6}
+add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid payload -layers {M7 M8}
 
 # sensor: M5 stubs about every 0.5 um per rail over the pin band, up to the M6 straps
 define_pdn_grid -name sensor -macro -instances u_droop_sensor -voltage_domains CORE -grid_over_pg_pins
