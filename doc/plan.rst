@@ -216,12 +216,24 @@ Power grid
 ----------
 
 Rails on M1 and M2 follow the rows. Straps run on M5 (vertical) and M6
-(horizontal) over the array and over the macros' M4 supply pins, with at least
-two M5 straps per rail across each macro. M7 carries vertical straps at a
-coarse pitch, because M6 and M8 are both horizontal and need M7 between them.
-A mesh on M8 and M9 feeds the block from above. Each rail of the sensor gets
-an M6 strap along its north edge, stitched to its M4 pins by M5 stubs about
-every 0.5 um.
+(horizontal) over the array and over the macros' M4 supply pins. M7 carries
+vertical straps at a coarse pitch, because M6 and M8 are both horizontal and
+need M7 between them. A mesh on M8 and M9 feeds the block from above. Its
+straps are 2 um wide, the deck's maximum, and each net has one every 6 um on
+each layer, because the kit's M8 and M9 have 0.4 ohm a square and carry the
+bump current across the block. Each rail of the sensor gets an M6 strap along
+its north edge, stitched to its M4 pins by M5 stubs about every 0.5 um.
+
+The payload macros draw most of the block's current in the south band. Over
+each macro a grid of its own adds, per net, an M5 strap every 0.54 um, an M6
+strap every 1.08 um and an M7 strap every 2.16 um, so that every M4 pin line
+meets about six M5 straps of its net.
+
+The block is fed by micro-bumps at a 40 um pitch, VDD and VSS in a
+checkerboard, at x = 20, 60, 100, 140 and 180 um and y = 20, 60 and 100 um of
+the block, VDD where the column and row numbers add up to an even number. Each
+bump's 16 um pad lands on the M9 straps of its net beneath it. A core that
+instances the block keeps this alignment to its bump grid.
 
 The static drop must stay within 2% of the supply on each rail. Sign-off adds
 1.2 mW for each payload macro and 1.5 mW for the sensor to what their Liberty
