@@ -154,3 +154,35 @@ bench-sizes: $(BENCH_DIR)/files.f
 	    > $(BENCH_DIR)/size$$size/workload.log 2>&1 || { tail -20 $(BENCH_DIR)/size$$size/workload.log; exit 1; }; \
 	  echo "ENTRIES $$size: $$(grep -h 'FIGURE issue_per_cycle' $(BENCH_DIR)/size$$size/workload.log) $$(tail -1 $(BENCH_DIR)/size$$size/workload.log)"; \
 	done
+
+# timing ECO on the routed database. It writes the fill stage of a flow variant of its own,
+# whose final report and GDS merge are the flow's.
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/torun_iq/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_BUILD)/logs/asap7/torun_iq/$(ECO_VARIANT)
+
+# laypnr's setup repair also moves cells along late paths and places a crowded die again, and
+# its hold repair pads ends that meet the margin against coupling. A routed database gets none
+# of these, so that an ECO with nothing to mend changes nothing.
+ECO_SETUP_ARGS := -skip_cell_moves -skip_placing_again
+ECO_HOLD_ARGS := -skip_cell_moves -skip_placing_again -hold_missed_only
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT_ODB=$(abspath $<) \
+	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > /dev/null \
+	  || { tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb flow/final.tcl flow/report_final.tcl flow/summary.tcl
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+.PHONY: flow-eco flow-eco-gds
+flow-eco: flow-final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.def
+
+flow-eco-gds: flow-eco
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
