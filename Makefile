@@ -10,7 +10,7 @@ SENSOR_LEF ?= views/droop_sensor.lef
 SENSOR_LIB ?= views/droop_sensor_ss.lib
 SENSOR_FAST_LIB ?= views/droop_sensor_ff.lib
 
-.PHONY: all synth floorplan place cts route final gds picture ci-flow equiv clean-flow FORCE
+.PHONY: all synth floorplan place cts route final eco gds picture ci-flow equiv clean-flow FORCE
 
 all: place
 
@@ -29,7 +29,9 @@ route: flow-route
 
 final: flow-final
 
-gds: flow-gds
+eco: flow-eco
+
+gds: flow-eco-gds
 
 picture: $(FLOW_RESULTS)/3_place.def
 	PICTURE_DEF=$< PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -48,14 +48,17 @@ set_output_delay {*}$core -min 0 [get_ports issued_tag*]
 # clk, scan chains 0 to 7
 # the specification gives the scan pins no functional budget. They get half the core period
 # each way, which a tester at the shift rate meets easily, so that the flow buffers them and
-# repairs their hold as in shift. scan_en is a core input while the flow leaves it free.
+# repairs their hold as in shift.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 588 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 588 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$core -max 588 [get_ports scan_en]
+# scan_en is a core input while the flow leaves it free. It changes only between shift and
+# capture, at the shift rate, so it gets the whole core period and its paths into the clock
+# gates draw no repair.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # ring_clk, west edge

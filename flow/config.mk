@@ -73,6 +73,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/report_route.tcl
 
 # detailed route, fill and final report
@@ -92,7 +93,7 @@ $(stage_results)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(stage_results)/3_4_place_resized.odb: $(FLOW_DIR)/repair_place.tcl $(PRE_RESIZE_TCL)
 $(stage_results)/3_5_place_dp.odb: $(FLOW_DIR)/report_place.tcl
 $(stage_results)/4_1_cts.odb: $(FLOW_DIR)/config.mk $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/summary.tcl $(ROUTER_TCL)
-$(stage_results)/5_1_grt.odb: $(FLOW_DIR)/report_route.tcl $(FLOW_DIR)/summary.tcl
+$(stage_results)/5_1_grt.odb: $(FLOW_DIR)/pre_route.tcl $(FLOW_DIR)/report_route.tcl $(FLOW_DIR)/summary.tcl
 $(stage_results)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final.tcl \
   $(FLOW_DIR)/report_final.tcl $(FLOW_DIR)/summary.tcl

@@ -23,7 +23,8 @@ step() {
   echo "$result $name ($(( $(date +%s) - start )) s)"
 }
 
-final_netlist=build/flow/results/asap7/torun_iq/base/6_final.v
+final_results=build/flow/results/asap7/torun_iq/eco
+final_netlist=$final_results/6_final.v
 
 # layout from a clean build, then the sign-off command and the project's own checks
 step layout make gds
@@ -31,7 +32,9 @@ step signoff signoff run signoff/torun_iq.toml -j 8
 grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" "$log_dir/signoff.log"
 step sensor_views python3 scripts/check_sensor_views.py
 step floorplan openroad -exit -no_init scripts/check_floorplan.tcl
+step clock_report openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 step vt_mix openroad -exit -no_init scripts/check_vt_mix.tcl
+step vt_mix_final env DEF=$final_results/6_final.def openroad -exit -no_init scripts/check_vt_mix.tcl
 step scan_shift make scan-shift SIM_NETLIST="$final_netlist"
 step reset_sim make reset-sim SIM_NETLIST="$final_netlist"
 step bench_sizes make bench-sizes
