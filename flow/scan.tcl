@@ -299,7 +299,7 @@ foreach entry $chains {
 }
 close $report
 
-# scan enable: a tree of buffers, 24 loads at most each, from the loads up
+# scan enable: a tree of buffers from the loads up, 24 loads at most on the first level
 proc cluster {loads groups} {
   if {$groups <= 1} {
     return [list $loads]
@@ -330,13 +330,14 @@ proc cluster {loads groups} {
 set scan_en [port_net $block scan_en]
 set loads [$scan_en getITerms]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set level_fanout 24
 set level 0
 set buffers 0
 set tree {}
-while {[llength $loads] > 24} {
+while {[llength $loads] > $level_fanout} {
   set next {}
   set group 0
-  foreach group_loads [cluster $loads [expr {([llength $loads] + 23) / 24}]] {
+  foreach group_loads [cluster $loads [expr {([llength $loads] + $level_fanout - 1) / $level_fanout}]] {
     set name "scan_en_l${level}_$group"
     set net [odb::dbNet_create $block $name]
     set buffer [odb::dbInst_create $block $buffer_master "${name}_buf"]
@@ -362,6 +363,11 @@ while {[llength $loads] > 24} {
   }
   set loads $next
   incr level
+
+  # upper levels drive buffers spread over the die, so they get fewer loads and stronger
+  # buffers. With 24 loads on a BUFx4, level 0 inputs saw 0.38 ns of slew at SS.
+  set level_fanout 8
+  set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
 }
 
 # repair and the timing-driven placer keep their hands off the tree
