@@ -10,7 +10,7 @@ SENSOR_LEF ?= views/droop_sensor.lef
 SENSOR_LIB ?= views/droop_sensor_ss.lib
 SENSOR_FAST_LIB ?= views/droop_sensor_ff.lib
 
-.PHONY: all synth floorplan place cts route final eco gds picture ci-flow equiv clean-flow FORCE
+.PHONY: all synth floorplan place cts route final eco gds picture picture-routed ci-flow equiv clean-flow FORCE
 
 all: place
 
@@ -33,11 +33,20 @@ eco: flow-eco
 
 gds: flow-eco-gds
 
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SENSOR_LEF)
+
+# the placed design, and the routed one after the ECO
 picture: $(FLOW_RESULTS)/3_place.def
-	PICTURE_DEF=$< PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SENSOR_LEF)" \
+	PICTURE_DEF=$< PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  PICTURE_PNG=$(abspath $(FLOW_BUILD))/torun_iq_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+picture-routed:
+	PICTURE_DEF=$(FLOW_BUILD)/results/asap7/torun_iq/eco/6_final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_PNG=$(abspath $(FLOW_BUILD))/torun_iq_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 

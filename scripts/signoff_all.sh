@@ -28,7 +28,7 @@ final_netlist=$final_results/6_final.v
 
 # layout from a clean build, then the sign-off command and the project's own checks
 step layout make gds
-step signoff signoff run signoff/torun_iq.toml -j 8
+step signoff signoff run signoff/torun_iq.toml -j 8 --record
 grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" "$log_dir/signoff.log"
 step sensor_views python3 scripts/check_sensor_views.py
 step floorplan openroad -exit -no_init scripts/check_floorplan.tcl
