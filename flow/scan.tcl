@@ -365,15 +365,19 @@ while {[llength $loads] > $level_fanout} {
   incr level
 
   # upper levels drive buffers spread over the die, so they get fewer loads and stronger
-  # buffers. With 24 loads on a BUFx4, level 0 inputs saw 0.38 ns of slew at SS.
-  set level_fanout 8
+  # buffers. With 24 loads on a BUFx4, level 0 inputs saw 0.38 ns of slew at SS, and with
+  # 8 loads on a BUFx12f level 1 inputs still saw 0.34 ns.
+  set level_fanout 4
   set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
 }
 
-# repair and the timing-driven placer keep their hands off the tree
+# repair and the timing-driven placer keep their hands off the first level, whose clusters
+# follow the flops. The upper levels' long nets are left to the repair of slew.
 foreach {buffer net} $tree {
-  $buffer setDoNotTouch 1
-  $net setDoNotTouch 1
+  if {[string match scan_en_l0_* [$net getName]]} {
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
 }
 global_connect
 puts "scan: [llength $chains] chains stitched, scan_en through $buffers buffers in $level levels"
