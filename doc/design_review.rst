@@ -87,17 +87,18 @@ Findings of the first review
    * - 9
      - Sign-off counts about 5.8 mW per payload macro, not the planned 1.2 mW.
      - serious
-     - The south band's grid is designed for 5.8 mW per macro, with two M5
-       straps per rail across each macro; macro clocks are gated.
+     - The south band's grid is designed for 5.8 mW per macro: 2 um M8 and
+       M9 straps every 6 um per net, and over each macro M5, M6 and M7 straps
+       of each net every 0.54, 1.08 and 2.16 um; macro clocks are gated.
      - sign-off ``power`` and ``ir`` on the routed design
-     - open: 74.5 mV (10.6%) on VDD and 86.5 mV (12.4%) on VSS at the
-       macros, 023b7aa
+     - open: 14.7 mV (2.10%) on VDD and 21.5 mV (3.08%) on VSS at the
+       macros, 217e3fa (10.6% and 12.4% on the first grid, 023b7aa)
    * - 10
      - M6 and M8 straps have no connection, because both are horizontal.
      - serious
      - Vertical M7 straps at a coarse pitch.
      - sign-off ``grid`` and ``ir``
-     - grid passes; ir open (see finding 9), 023b7aa
+     - grid passes; ir open (see finding 9), 217e3fa
    * - 11
      - The 765 ps load wakeup does not fit with merge and cancel gates in front
        of the ready flop.
@@ -105,16 +106,16 @@ Findings of the first review
      - The raw load match ends in a speculative flop; merge and cancel act in
        the next cycle.
      - placed and signed-off timing of the load-wakeup paths
-     - open: -1.1 ps at sign-off, 023b7aa (+0.4 ps on the layout of
-       c211930, -38.1 ps placed)
+     - pass: +23.0 ps at SS at sign-off, load_wake_tag to the nibble-match
+       flops, 217e3fa (-1.1 ps on the layout of 023b7aa before the ECO stage)
    * - 12
      - The sensor's 1.5 mW can't pass through one or two M5 straps.
      - serious
      - An M6 strap along the sensor's north edge on each rail, stitched by M5
        stubs about every 0.5 um.
      - sign-off ``ir``, drop at the sensor's pins
-     - open: 25.6 mV (3.7%) on VDD and 26.1 mV (3.7%) on VSS at its pins,
-       023b7aa
+     - pass: 5.1 mV (0.73%) on VDD and 7.9 mV (1.13%) on VSS at its pins,
+       217e3fa
 
 Cases of the second reading
 ---------------------------

@@ -89,3 +89,43 @@ tree on. Areas are the core area.
      - 0 router violations; deck clean but for stock rules
      - 19,285
      - record Whole sign-off
+   * - routed, wide M8 and M9 mesh, dense macro grids
+     - ec941e3
+     - GDS, whole sign-off (grid1)
+     - sign-off -2.3 (four load-wakeup ends)
+     - -0.0043 at sign-off
+     - +12.1 (FF, sign-off)
+     - not recorded
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - records Power grid, Whole sign-off
+   * - ECO stage on a copy of the 023b7aa database
+     - 0f3bfe5 (stage), 023b7aa (layout)
+     - ECO, sign-off timing
+     - sign-off +3.6
+     - 0
+     - +13.9 (FF, sign-off)
+     - not recorded
+     - 0 router violations
+     - 19,285
+     - record Timing closure after routing
+   * - routed, flavours kept after global route, ``scan_en`` period
+     - 0f3bfe5
+     - GDS, ECO, whole sign-off (run3)
+     - flow +15.4, sign-off +17.4
+     - 0
+     - +12.8 (FF, sign-off)
+     - not recorded
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - records Timing closure after routing, Whole sign-off
+   * - ``make signoff`` from a clean checkout
+     - 217e3fa
+     - GDS, ECO, whole sign-off, own checks
+     - flow +20.2, sign-off +23.0
+     - 0
+     - +13.0 (FF, sign-off)
+     - 69 gcell edges over adjusted capacity, none short of tracks
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - record Whole sign-off

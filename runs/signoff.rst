@@ -90,3 +90,128 @@ FF         +147.6 ps, load wakeup           +13.9 ps, nibble-match scan path
 Clock skew was 28.2 ps and port skew 13.4 ps. The sign-off command wrote the
 figures of this run to ``runs/signoff.csv``. Not checked: the deck ran on 46 of
 228 windows, and metal density was not judged.
+
+Third run: the new power grid
+-----------------------------
+
+With the grid of record Power grid (commit ec941e3), the layout was built again
+from the floorplan and the whole run repeated (``--out build/signoff/grid1``).
+It ended:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 323 s
+           fail setup/func/SS: -0.002335 ns (at least 0), load_wake_tag[8] to
+           u_entry_array.low_match[147]$_DFF_P_/D; 4 of 12204 endpoints miss
+   OPEN  ir           0 of 2 items passed, 1014 s
+           fail drop/VDD: 2.0879 % (at most 2), 14.6 mV at u_payload.g_bank[2].g_port[2].u_ram.u_macro
+           fail drop/VSS: 3.0761 % (at most 2), 21.5 mV at u_payload.g_bank[0].g_port[0].u_ram.u_macro
+   SIGNOFF OPEN torun_iq (not signed off): 27 passed; open: ir, slack
+
+DRC (outside the stock rules), LVS and routing passed with the 2 um M8 and M9
+straps and the denser macro grids.
+
+Fourth run: ECO stage and threshold flavours
+--------------------------------------------
+
+The ECO stage and the two flow changes of record Timing closure after
+routing (commit 0f3bfe5) gave a layout that the ECO found nothing to repair
+on. The whole run (``--out build/signoff/run3``, with ``--record``) passed
+setup at every corner (+17.4 ps at SS) and hold (+12.8 ps at FF), and failed
+a new check:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 382 s
+           fail slew/func/SS: 71 pins over; worst scan_en_l0_220_buf/A 0.3818 ns (at most 0.32)
+
+All 71 pins were inputs of the first level of the ``scan_en`` tree, driven by
+BUFx4 cells with 24 loads each. Before the change to ``scan_en``'s budget its
+timing had kept the tree compact. The upper levels now have BUFx12f cells with
+fewer loads (commits df49520 and 217e3fa).
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` was run twice from a fresh clone on eight cores. On commit
+038dce7 it took 2,068 s and failed the sign-off run on the slew of four
+``scan_en`` level 1 inputs (0.342 ns against 0.32 ns). The scan_en tree was
+changed once more (commit 217e3fa), and the second run took 2,456 s, of which
+208 s built the layout from synthesis to the GDS after the ECO and 2,105 s
+went to the sign-off run, most of it in the clock and constraint checks of
+the shift mode at SS. It printed:
+
+.. code-block:: text
+
+   PASS layout (208 s)
+   PASS signoff (2105 s)
+   ...
+   OPEN  ir           0 of 2 items passed, 1136 s
+           fail drop/VDD: 2.0954 % (at most 2), 14.7 mV at u_payload.g_bank[2].g_port[2].u_ram.u_macro
+           fail drop/VSS: 3.0756 % (at most 2), 21.5 mV at u_payload.g_bank[0].g_port[0].u_ram.u_macro
+   SIGNOFF OPEN torun_iq (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS sensor_views (1 s)
+   PASS floorplan (8 s)
+   PASS clock_report (117 s)
+   PASS vt_mix (3 s)
+   PASS vt_mix_final (7 s)
+   PASS scan_shift (3 s)
+   PASS reset_sim (0 s)
+   PASS bench_sizes (4 s)
+   10 passed, 0 failed
+
+Every check of the sign-off command passed but ``ir``, which stays open in
+``signoff/pending`` (record Power grid). The target counted the sign-off
+step as passed because the command exits with 0 while its only misses are
+listed as pending. ``scripts/signoff_all.sh`` now adds a step that passes only
+on ``SIGNOFF PASS``, so that the same run would print "10 passed, 1 failed".
+That step was seen to fail on this run's log and pass on a log that ends in
+``SIGNOFF PASS``. The target was not run again after that change. The run
+wrote its figures to ``runs/signoff.csv``.
+
+Its DEF is identical to that of the build in the working tree of the same
+commit. Worst slack at each corner, from this run:
+
+========== ================================= ==================================
+Corner     Setup (func)                      Hold (func)
+========== ================================= ==================================
+SS         +23.0 ps, load wakeup             +36.7 ps, quota to peak register
+TT         +117.5 ps, load wakeup            +22.1 ps, nibble-match scan path
+FF         +164.7 ps, load wakeup            +13.0 ps, nibble match to ready
+========== ================================= ==================================
+
+TNS is zero at every corner, in both modes. Shift mode's worst setup is
++403.6 ps at SS, and its hold equals the functional figures. The worst
+load-wakeup path (review finding 11) at SS:
+
+.. code-block:: text
+
+   Startpoint: load_wake_tag[3] (input port clocked by clk)
+   Endpoint: u_entry_array.low_match[12]$_DFF_P_
+                                 0.7650    1.0534 ^ input external delay
+                                           1.3510   data arrival time
+                                -0.0156    1.3740   library setup time
+                                           1.3740   data required time
+                                           0.0230   slack (MET)
+
+Static drop at the worst points, from ``ir/NET.voltage.csv`` of this run
+(review findings 9, 10 and 12):
+
+============================== ============== ==============
+Worst static drop (TT, 0.7 V)  VDD            VSS
+============================== ============== ==============
+payload macros                 14.7 mV, 2.10% 21.5 mV, 3.08%
+standard cells                 7.8 mV, 1.11%  12.9 mV, 1.84%
+droop sensor pins              5.1 mV, 0.73%  7.9 mV, 1.13%
+============================== ============== ==============
+
+The worst VDD macro is ``u_payload.g_bank[2].g_port[2]`` at x = 134.6 um,
+between the VDD bumps at 100 and 180 um. The worst VSS macro is
+``u_payload.g_bank[0].g_port[0]`` in the south-west corner. Clock skew was
+28.2 ps and port skew 11.6 ps. The power of the workload was 85.8 mW, 67.4 mW
+of it in the payload macros. Not checked: the deck ran on 46 of 228 windows,
+and metal density was not judged.
+
+The routed layout of this commit is ``runs/torun_iq_routed.png`` (``make
+picture-routed``; signal wires, the power grid hidden).
+

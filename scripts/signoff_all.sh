@@ -30,6 +30,8 @@ final_netlist=$final_results/6_final.v
 step layout make gds
 step signoff signoff run signoff/torun_iq.toml -j 8 --record
 grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" "$log_dir/signoff.log"
+# the command exits 0 while items stay open in signoff/pending: only its verdict signs off
+step signoff_verdict grep -q "^SIGNOFF PASS" "$log_dir/signoff.log"
 step sensor_views python3 scripts/check_sensor_views.py
 step floorplan openroad -exit -no_init scripts/check_floorplan.tcl
 step clock_report openroad -exit -no_init -threads 4 scripts/clock_report.tcl
