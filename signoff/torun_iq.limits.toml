@@ -108,3 +108,8 @@ max = 1
 [[goal]]
 figure = "bench_throttle_latency_cycles"
 max = 3
+
+# the frozen outline: 181.116 x 113.400 um, 1.6:1, at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20538.6
