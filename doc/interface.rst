@@ -245,7 +245,11 @@ row for it.
 
 Banks. Each of the four banks has 32 payload rows and one write port. The n-th
 micro-op that arrives at the dispatch ports after reset goes to bank ``n mod 4``,
-in lane order within a cycle, whether it is later written or dropped by a flush.
+in lane order within a cycle, whether it is later written or dropped by a flush. Each
+bank is kept in four copies, one for each issue port. A micro-op's payload is
+written only into the copy of its bank for the port named by ``disp_port``,
+which is the only copy that its issue port reads, and the other three copies
+of that row are left as they were.
 
 State. At the start of cycle C the queue has:
 

@@ -51,8 +51,8 @@ module iq_dispatch
   output logic [THREADS-1:0]                            flush_active,
   output logic [THREADS-1:0][ROB_BITS-1:0]              flush_index,
 
-  // payload write, one lane per bank
-  output logic [BANKS-1:0]                              bank_write,
+  // payload write, one lane per bank and one copy per write
+  output logic [BANKS-1:0][PORTS-1:0]                   copy_write,
   output logic [BANKS-1:0][ROW_BITS-1:0]                bank_row,
   output logic [BANKS-1:0][PAYLOAD_BITS-1:0]            bank_data,
 
@@ -65,6 +65,9 @@ module iq_dispatch
   localparam int INDEX_BITS = $clog2(ENTRIES);
 
   logic [LANES-1:0][1:0]                   arrival_bank;
+  logic [BANKS-1:0]                        bank_write;
+  logic [LANES-1:0][BANKS-1:0][PORTS-1:0]  arrival_copy;
+  logic [LANES-1:0][BANKS-1:0][PORTS-1:0]  lane_copy;
   logic [2:0]                              arrivals;
   logic [LANES-1:0][PAYLOAD_BITS-1:0]      dq_payload;
   logic [LANES-1:0][SOURCES-1:0]           dq_ready;
@@ -108,6 +111,16 @@ module iq_dispatch
     end
   end
 
+  // Only the copy of the micro-op's port class is ever read, so only that copy
+  // is written. Its select is decoded here, ahead of the dispatch register,
+  // to keep the write enable as short as the bank's.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      arrival_copy[l] = '0;
+      arrival_copy[l][arrival_bank[l]][disp_port[l]] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       dq_valid <= '0;
@@ -133,6 +146,7 @@ module iq_dispatch
     logic [SOURCES-1:0]               ready_q;
     logic [TAG_BITS-1:0]              dest_q;
     logic [1:0]                       bank_q;
+    logic [BANKS-1:0][PORTS-1:0]      copy_q;
     logic [PAYLOAD_BITS-1:0]          payload_q;
 
     clock_gate u_lane_gate (
@@ -151,6 +165,7 @@ module iq_dispatch
       ready_q[1] <= disp_src2_ready[l];
       dest_q <= disp_dest_tag[l];
       bank_q <= arrival_bank[l];
+      copy_q <= arrival_copy[l];
       payload_q <= disp_payload[l];
     end
 
@@ -160,6 +175,7 @@ module iq_dispatch
     assign dq_ready[l] = ready_q;
     assign lane_dest[l] = dest_q;
     assign lane_bank[l] = bank_q;
+    assign lane_copy[l] = copy_q;
     assign dq_payload[l] = payload_q;
 
     assign lane_rob[l] = dq_payload[l][7:0];
@@ -230,6 +246,7 @@ module iq_dispatch
   // payload write
   always_comb begin
     bank_write = '0;
+    copy_write = '0;
     bank_data = '0;
     for (int b = 0; b < BANKS; b++) begin
       bank_row[b] = free_row[b];
@@ -238,6 +255,7 @@ module iq_dispatch
           bank_write[b] |= lane_write[l];
           bank_data[b] |= {PAYLOAD_BITS{dq_valid[l]}} & dq_payload[l];
         end
+        copy_write[b] |= {PORTS{lane_write[l]}} & lane_copy[l][b];
       end
     end
   end

@@ -4,8 +4,8 @@ module iq_payload
   input  logic                                clk,
   input  logic                                scan_en,
 
-  // write, one lane per bank
-  input  logic [BANKS-1:0]                    bank_write,
+  // write, one lane per bank and one copy per write
+  input  logic [BANKS-1:0][PORTS-1:0]         copy_write,
   input  logic [BANKS-1:0][ROW_BITS-1:0]      bank_row,
   input  logic [BANKS-1:0][PAYLOAD_BITS-1:0]  bank_data,
 
@@ -28,7 +28,7 @@ module iq_payload
         .read_enable   (pick_valid[p] && pick_bank[p] == 2'(b)),
         .read_address  (pick_row[p]),
         .read_data     (copy_data[b][p]),
-        .write_enable  (bank_write[b]),
+        .write_enable  (copy_write[b][p]),
         .write_address (bank_row[b]),
         .write_data    (bank_data[b])
       );

@@ -90,7 +90,7 @@ module torun_iq
   logic [LANES-1:0][ROW_BITS-1:0]                lane_row;
   logic [THREADS-1:0]                            flush_active;
   logic [THREADS-1:0][ROB_BITS-1:0]              flush_index;
-  logic [BANKS-1:0]                              bank_write;
+  logic [BANKS-1:0][PORTS-1:0]                   copy_write;
   logic [BANKS-1:0][ROW_BITS-1:0]                bank_row;
   logic [BANKS-1:0][PAYLOAD_BITS-1:0]            bank_data;
   logic [LANES-1:0]                              dq_valid;
@@ -265,7 +265,7 @@ module torun_iq
     .lane_row        (lane_row),
     .flush_active    (flush_active),
     .flush_index     (flush_index),
-    .bank_write      (bank_write),
+    .copy_write      (copy_write),
     .bank_row        (bank_row),
     .bank_data       (bank_data),
     .dq_valid        (dq_valid),
@@ -397,7 +397,7 @@ module torun_iq
   iq_payload u_payload (
     .clk          (clk),
     .scan_en      (scan_en),
-    .bank_write   (bank_write),
+    .copy_write   (copy_write),
     .bank_row     (bank_row),
     .bank_data    (bank_data),
     .pick_valid   (pick_valid),
