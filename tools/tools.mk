@@ -186,3 +186,74 @@ flow-eco: flow-final
 
 flow-eco-gds: flow-eco
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+# hand-off views, written from the routed database after the ECO. VIEWS_INPUT may name a
+# finished results folder instead, which is then read as it is.
+VIEWS_INPUT ?= $(ECO_RESULTS)
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_THREADS := 4
+VIEWS_LAYOUT = $(if $(filter $(abspath $(ECO_RESULTS)),$(abspath $(VIEWS_INPUT))),flow-eco-gds)
+VIEWS = $(addprefix $(VIEWS_DIR)/,torun_iq.gds torun_iq.v torun_iq.spef torun_iq.lef \
+	torun_iq_ss.lib torun_iq_tt.lib torun_iq_ff.lib torun_iq_func.sdc torun_iq_shift.sdc \
+	droop_sensor.lef droop_sensor_ss.lib droop_sensor_tt.lib droop_sensor_ff.lib droop_sensor.sv)
+
+VIEWS_RUN = $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS)
+VIEWS_READ = VIEWS_ODB=$(abspath $(VIEWS_INPUT))/6_final.odb VIEWS_SPEF=$(abspath $(VIEWS_INPUT))/6_final.spef
+VIEWS_DATABASE = $(VIEWS_INPUT)/6_final.odb $(VIEWS_INPUT)/6_final.spef
+
+.PHONY: flow-views
+flow-views: $(VIEWS_LAYOUT)
+	$(MAKE) --no-print-directory $(VIEWS)
+
+# merged GDS, netlist and parasitics as the flow wrote them
+$(addprefix $(VIEWS_DIR)/torun_iq.,gds v spef): $(VIEWS_DIR)/torun_iq.%: $(VIEWS_INPUT)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/droop_sensor%: views/droop_sensor%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/droop_sensor.sv: rtl/droop_sensor.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/torun_iq.lef: $(VIEWS_INPUT)/6_final.odb flow/abstract.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	VIEWS_ODB=$(abspath $<) VIEWS_LEF=$(abspath $@) $(VIEWS_RUN) flow/abstract.tcl \
+	  > $(VIEWS_LOGS)/abstract.log 2>&1 || { tail -20 $(VIEWS_LOGS)/abstract.log; exit 1; }
+
+# cell libraries of each corner as the flow lists them. The flow has no typical list, so the
+# kit's is taken with the macros' typical views.
+VIEWS_CELLS_ss := SLOW_LIB_FILES
+VIEWS_CELLS_tt := TC_NLDM_LIB_FILES
+VIEWS_CELLS_ff := FAST_LIB_FILES
+VIEWS_MACROS_tt = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(abspath views/droop_sensor_tt.lib)
+
+.PRECIOUS: $(VIEWS_LOGS)/%.libs
+$(VIEWS_LOGS)/%.libs: flow/config.mk
+	@mkdir -p $(@D)
+	$(ORFS) print-$(VIEWS_CELLS_$*) | sed -n 's/^$(VIEWS_CELLS_$*): //p' > $@.new
+	test -s $@.new
+	$(if $(VIEWS_MACROS_$*),echo $(VIEWS_MACROS_$*) >> $@.new)
+	mv $@.new $@
+
+# one SDC for each mode, standing alone
+$(VIEWS_DIR)/torun_iq_%.sdc: constraints/%.sdc $(VIEWS_DATABASE) $(VIEWS_LOGS)/ss.libs flow/mode_sdc.tcl
+	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/ss.libs VIEWS_MODE=$* VIEWS_CONSTRAINTS=$(abspath $<) \
+	VIEWS_SDC=$(abspath $@) $(VIEWS_RUN) flow/mode_sdc.tcl \
+	  > $(VIEWS_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_$*.log; exit 1; }
+
+# a timing model for each corner, in a session of its own. The inputs' driving cell is left
+# out, since the model would count its delay into every arc.
+$(VIEWS_LOGS)/model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@.new
+	! grep -q set_driving_cell $@.new
+	mv $@.new $@
+
+$(VIEWS_DIR)/torun_iq_%.lib: $(VIEWS_LOGS)/model.sdc $(VIEWS_LOGS)/%.libs $(VIEWS_DATABASE) flow/timing_model.tcl
+	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/$*.libs VIEWS_CORNER=$* VIEWS_CONSTRAINTS=$(abspath $<) \
+	VIEWS_LIB=$(abspath $@) $(VIEWS_RUN) flow/timing_model.tcl \
+	  > $(VIEWS_LOGS)/model_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$*.log; exit 1; }
