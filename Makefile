@@ -78,3 +78,13 @@ reset-sim:
 .PHONY: signoff
 signoff:
 	scripts/signoff_all.sh
+
+# hand-off views from the routed database, and their read-back check
+.PHONY: views check-views
+views: flow-views
+
+check-views: views
+	@mkdir -p $(VIEWS_LOGS)
+	VIEWS_DIR=$(abspath $(VIEWS_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -threads 4 -exit -no_init scripts/check_views.tcl > $(VIEWS_LOGS)/check.log 2>&1; \
+	  status=$$?; grep '^PASS\|^FAIL\|^Error' $(VIEWS_LOGS)/check.log; exit $$status
