@@ -75,9 +75,14 @@ Findings of the first review
      - serious
      - The core reset reaches the ring side through a synchronizer; the ring
        side raises no request and withdraws a pending one while it is seen.
-     - bench run ``resets`` (each reset alone in mid-traffic, an access in the
-       first cycle after each reset)
-     - pass, a941e4e
+     - bench run ``resets`` (each reset alone in mid-traffic with the
+       registers away from their reset values, the first credits and
+       dispatch after a core reset, ring accesses before, across and in the
+       first ring cycle after each reset, a packet inside a ring reset), and
+       the four-state reset simulation (first credits and first ring byte
+       in their cycles)
+     - pass on the RTL and on the final netlist of 217e3fa (four starts,
+       and the four-state reset simulation)
    * - 8
      - The kit's payload model ORs writes into the old word.
      - minor

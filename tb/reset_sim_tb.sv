@@ -155,6 +155,48 @@ module reset_sim_tb;
     join
   endtask
 
+  // First credits show in the second cycle after the pin is released: the internal reset
+  // follows the pin by two edges, and credits are granted in the first cycle out of reset.
+  task automatic first_credits();
+    bit good = 1'b1;
+    for (int cycle = 1; cycle <= 3; cycle++) begin
+      @(negedge clk);
+      if (cycle < 3 ? credit_count !== '0 : (credit_count === '0 || $isunknown(credit_count))) begin
+        $display("first cycle credit_count is %h in cycle %0d after the core reset", credit_count, cycle);
+        good = 1'b0;
+      end
+    end
+    $display("first cycle credit_count %s", good ? "PASS" : "FAIL");
+    if (!good)
+      failures++;
+  endtask
+
+  // The byte at the ring pins in the last cycle of the ring reset is discarded, and the one in
+  // the first cycle out of it leaves twelve ring cycles later.
+  localparam logic [7:0] DISCARDED_BYTE = 8'h5A;
+  localparam logic [7:0] FIRST_BYTE = 8'hA5;
+
+  task automatic first_ring_byte();
+    logic [8:0] discarded;
+    logic [8:0] first;
+    bit good;
+    @(negedge ring_clk);
+    ring_in_data = DISCARDED_BYTE;
+    @(negedge ring_clk);
+    ring_in_data = FIRST_BYTE;
+    @(negedge ring_clk);
+    ring_in_data = '0;
+    repeat (10) @(negedge ring_clk);
+    discarded = {ring_out_frame, ring_out_data};
+    @(negedge ring_clk);
+    first = {ring_out_frame, ring_out_data};
+    good = discarded === 9'h000 && first === {1'b0, FIRST_BYTE};
+    $display("first cycle ring_out_data %s (%h where the discarded byte would leave, then %h)", good ? "PASS" : "FAIL",
+             discarded, first);
+    if (!good)
+      failures++;
+  endtask
+
   initial begin
     // both resets from an all-X start, as at power-up
     clear_counts();
@@ -167,12 +209,18 @@ module reset_sim_tb;
 
     clear_counts();
     core_reset();
-    watch();
+    fork
+      watch();
+      first_credits();
+    join
     report("core reset", CREDIT_COUNT, RING_OUT_DATA);
 
     clear_counts();
     ring_reset();
-    watch();
+    fork
+      watch();
+      first_ring_byte();
+    join
     report("ring reset", CREDIT_COUNT, RING_OUT_DATA);
 
     if (failures != 0)

@@ -508,7 +508,9 @@ module torun_iq_tb;
     alarm_history[cycle] = alarm;
     reset_history[cycle] = model_in_reset;
     issue_history[cycle] = $countones(issue_valid);
-    if (issue_history.exists(cycle - 200)) begin
+    // history is kept from the rise of every alarm not yet judged, however long it lasts
+    if (issue_history.exists(cycle - 200) && !(alarm && alarm_rise <= cycle - 200)
+        && !(windows_rise.size() > 0 && windows_rise[0] <= cycle - 200)) begin
       issue_history.delete(cycle - 200);
       alarm_history.delete(cycle - 200);
       reset_history.delete(cycle - 200);
@@ -1561,8 +1563,47 @@ module torun_iq_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // an access to this node whose command byte must be at the ring pins in the next ring cycle
+  task automatic access_next_ring_cycle(bit write, logic [7:0] address, logic [31:0] data, string when);
+    fork
+      if (write)
+        ring_write(address, data);
+      else
+        ring_expect(address, data);
+      begin
+        @(posedge ring_clk);
+        @(negedge ring_clk);
+        if (ring_in_frame !== 1'b1 || ring_in_data !== {write, 7'd0}) begin
+          failures++;
+          $error("cycle %0d: the access %s is not at the ring pins in the first ring cycle", cycle, when);
+        end
+      end
+    join
+  endtask
+
+  // requests that the ring side, as specified, raises at the first ring edge after it stops seeing a core reset
+  bit sweeping;
+  int first_requests;
+
+  task automatic watch_first_request();
+    bit seen [3];
+    bit request_before;
+    first_requests = 0;
+    seen = '{0, 0, 0};
+    request_before = 0;
+    while (sweeping) begin
+      @(negedge ring_clk);
+      seen = '{seen[1], seen[2], u_ring.core_seen_sync[1]};
+      if (seen[0] && !seen[1] && !request_before && u_ring.request)
+        first_requests++;
+      request_before = u_ring.request;
+    end
+  endtask
+
   // resets: each alone in mid-traffic, a request left high across a core reset, and accesses right after each
   task automatic run_resets();
+    int first_dispatch;
+    string reset_outcomes;
     traffic_mixed();
     for (int t = 0; t < 4; t++)
       rename.flush_rate[t] = 5;
@@ -1570,15 +1611,39 @@ module torun_iq_tb;
     noise_in_reset = 1;
     cycles(400);
 
-    // core reset alone, and the first credits after it
+    // core reset alone with every writable register away from its reset value
+    write_quota(0, entries / 4 - 2);
+    write_quota(1, entries / 4 + 2);
+    write_interval(300);
+    ring_write(8'h05, 32'h21);
+    ring_write(8'h06, 32'h0123);
     core_reset(8);
     cycles(12);
-    $display("NOTE core reset released in cycle %0d, first credits shown in cycle %0d", core_released, first_credit);
+
+    // first credits in the cycle after the first cycle out of reset, first dispatch in the next
+    first_dispatch = NEVER;
+    foreach (records.uops[id])
+      if (records.uops[id].dispatch_cycle > core_released && records.uops[id].dispatch_cycle < first_dispatch)
+        first_dispatch = records.uops[id].dispatch_cycle;
+    $display("NOTE core reset released in cycle %0d, first credits shown in cycle %0d, first dispatch in cycle %0d",
+             core_released, first_credit, first_dispatch);
     if (first_credit != core_released + 3) begin
       failures++;
       $error("the first credits after the core reset show in cycle %0d, expected %0d", first_credit, core_released + 3);
     end
-    cycles(300);
+    if (first_dispatch != core_released + 4) begin
+      failures++;
+      $error("the first dispatch after the core reset is in cycle %0d, expected %0d", first_dispatch, core_released + 4);
+    end
+
+    // quotas first, before the first interval can move them
+    cycles(30);
+    for (int t = 0; t < 4; t++)
+      ring_expect(8'(t), 32'(entries / 4));
+    ring_expect(8'h04, 32'd512);
+    ring_expect(8'h05, 32'h20);
+    ring_expect(8'h06, 32'h0);
+    cycles(200);
 
     // a write that reaches the node well inside a core reset is neither carried out nor acknowledged
     fork
@@ -1602,6 +1667,80 @@ module torun_iq_tb;
     ring_expect(8'h04, 32'd512);
     cycles(200);
 
+    // A write, then a read, whose command byte is in the first ring cycle in which the ring
+    // side no longer sees a core reset. Both are carried out and acknowledged.
+    for (int k = 0; k < 2; k++) begin
+      fork
+        core_reset(8);
+        begin
+          wait (u_ring.core_seen_sync[1]);
+          do
+            @(negedge ring_clk);
+          while (u_ring.core_seen_sync !== 2'b10);
+          if (k == 0)
+            access_next_ring_cycle(1, 8'h05, 32'h23, "after a core reset");
+          else
+            access_next_ring_cycle(0, 8'h04, 32'd512, "after a core reset");
+        end
+      join
+      if (k == 0)
+        ring_expect(8'h05, 32'h23);
+      cycles(100);
+    end
+
+    // A write, then a read, sent a growing number of ring cycles before a core reset, so
+    // that its request falls due before the ring side sees the reset, while it sees it, and
+    // in the first ring cycle after. Each access is either carried out and acknowledged, or
+    // neither. A write carried out before the reset is cleared by it, so its acknowledge
+    // must have left before the ring side saw the reset.
+    sweeping = 1;
+    fork
+      watch_first_request();
+    join_none
+    for (int k = 0; k < 22; k++) begin
+      bit          acknowledged;
+      bit          seen_before_command;
+      logic [31:0] data;
+      logic [31:0] written;
+      written = 32'h30 + 32'(k % 11);
+      seen_before_command = 0;
+      fork
+        if (k < 11)
+          u_ring.write_register(8'h05, written, acknowledged);
+        else
+          u_ring.read_register(8'h04, data, acknowledged);
+        begin
+          repeat (k % 11) @(posedge ring_clk);
+          core_reset(8);
+        end
+        begin
+          @(negedge ring_clk);
+          while (ring_out_frame !== 1'b1) begin
+            seen_before_command |= u_ring.core_seen_sync[1];
+            @(negedge ring_clk);
+          end
+        end
+      join
+      cycles(20);
+      if (k < 11) begin
+        ring_read(8'h05, data);
+        if ((data == written && !acknowledged) || (acknowledged && seen_before_command && data != written)) begin
+          failures++;
+          $error("cycle %0d: a write %0d ring cycles before a core reset was %sacknowledged, and THRESHOLD reads %h",
+                 cycle, k, acknowledged ? "" : "not ", data);
+        end
+      end else if (acknowledged && data != 32'd512) begin
+        failures++;
+        $error("cycle %0d: a read %0d ring cycles before a core reset was acknowledged with %h", cycle, k % 11, data);
+      end
+      reset_outcomes = {reset_outcomes, acknowledged ? "a" : "-"};
+    end
+    $display("NOTE accesses sent 0 to 10 ring cycles before a core reset, acknowledged (a) or not: writes %s reads %s",
+             reset_outcomes.substr(0, 10), reset_outcomes.substr(11, 21));
+    sweeping = 0;
+    require("requests raised in the first ring cycle without the core reset", first_requests, 2);
+    cycles(100);
+
     // A write whose request is high when a short core reset starts is never carried out
     // afterwards, because the core waits to see the request low after its reset.
     for (int k = 0; k < 3; k++) begin
@@ -1621,22 +1760,46 @@ module torun_iq_tb;
     end
     cycles(200);
 
-    // ring reset alone with a packet in flight, then a write from the first ring cycle out of it
+    // ring reset alone, of the shortest length, with a packet in flight and the core registers
+    // away from their reset values, then a write from the first ring cycle out of it
+    write_quota(2, entries / 4 - 3);
+    write_quota(3, entries / 4 + 3);
+    write_interval(0);
+    ring_write(8'h06, 32'h0042);
     fork
       begin
         bit acknowledged;
-        u_ring.write_register(8'h05, 32'h20, acknowledged);
+        u_ring.write_register(8'h05, 32'h24, acknowledged);
       end
       begin
         repeat (4) @(posedge ring_clk);
-        ring_reset(6);
+        ring_reset(4);
         @(posedge ring_clk);
         #1.0;
-        ring_write(8'h05, 32'h22);
+        access_next_ring_cycle(1, 8'h05, 32'h22, "after a ring reset");
       end
     join
     ring_expect(8'h05, 32'h22);
+    ring_expect(8'h02, 32'(entries / 4 - 3));
+    ring_expect(8'h03, 32'(entries / 4 + 3));
+    ring_expect(8'h04, 32'h0);
+    ring_expect(8'h06, 32'h0042);
+
+    // a packet whose bytes all reach the pins inside a ring reset is discarded
+    fork
+      ring_reset(16);
+      begin
+        repeat (4) @(posedge ring_clk);
+        ring_write(8'h05, 32'h2B, 0);
+      end
+    join
+    ring_expect(8'h05, 32'h22);
+
+    write_quota(2, entries / 4);
+    write_quota(3, entries / 4);
+    write_interval(512);
     ring_write(8'h05, 32'h20);
+    ring_write(8'h06, 32'h0);
     cycles(200);
     noise_in_reset = 0;
   endtask
@@ -1678,6 +1841,8 @@ module torun_iq_tb;
       @(negedge clk);
       droop_sensor_pkg::supply_level = 6'd63;
     end
+    cycles(10);
+    $display("FIGURE throttle_latency_cycles %0d", throttle_latency_worst);
   endtask
 
   // run
@@ -1756,7 +1921,8 @@ module torun_iq_tb;
     rename.hold_random = 1;
     started = 1'b1;
 
-    repeat (12) @(negedge clk);
+    // at least four ring_clk edges in reset, the specification's shortest ring reset
+    repeat (16) @(negedge clk);
     ring_rst_n = 1'b1;
     rst_n = 1'b1;
     compare_on = 1;
