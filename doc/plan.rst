@@ -50,8 +50,13 @@ Payload storage
 Each micro-op's payload is written once and read once, after select. The
 queue can write four payloads and read four in every cycle. Rather than a
 4-write, 4-read array, it is split into four write banks of 32 rows, each
-copied once for every issue port: copy (b, p) is written with bank b's lane
-and read by port p only. This gives sixteen 1R1W macros of 32 x 46 bits.
+copied once for every issue port. This gives sixteen 1R1W macros of 32 x 46
+bits. Copy (b, p) is read by port p only, and a micro-op is only ever issued
+on the port of its class (``disp_port``), so its payload is written only into
+the copy of bank b for that port. A bank write therefore clocks one copy
+instead of four. The copy is decoded from the bank and ``disp_port`` ahead of
+the dispatch register and kept there with the lane, so that the write enable
+of a copy is no deeper than that of its bank.
 Arrivals go to banks in strict round-robin order, so the micro-ops of one
 cycle always go to different banks. An entry keeps the bank and row of its
 payload, which are allocated separately from the entry, so that all 128 rows
@@ -227,13 +232,23 @@ its north edge, stitched to its M4 pins by M5 stubs about every 0.5 um.
 The payload macros draw most of the block's current in the south band. Over
 each macro a grid of its own adds, per net, an M5 strap every 0.54 um, an M6
 strap every 1.08 um and an M7 strap every 2.16 um, so that every M4 pin line
-meets about six M5 straps of its net.
+meets eleven M5 straps of its net along its whole length. The macros of a pair
+stand back to back 0.02 um apart, so each orientation has its own macro grid
+with no halo on the side that faces the pair. With one halo all round, the two
+grids overlapped there and the grid generator left the inner half of each
+macro without straps.
 
-The block is fed by micro-bumps at a 40 um pitch, VDD and VSS in a
-checkerboard, at x = 20, 60, 100, 140 and 180 um and y = 20, 60 and 100 um of
-the block, VDD where the column and row numbers add up to an even number. Each
-bump's 16 um pad lands on the M9 straps of its net beneath it. A core that
-instances the block keeps this alignment to its bump grid.
+The block is signed off with its supply fed from above by micro-bumps at a
+40 um pitch, VDD and VSS in a checkerboard, at x = 20, 60, 100, 140 and 180 um
+and y = 20, 60 and 100 um of the block, VDD where the column and row numbers
+add up to an even number. Each bump's 16 um pad lands on the M9 straps of its
+net beneath it. The specification gives no bump plan, so this feed is an
+interface condition of the block: the level above lands its bumps at this
+pitch, pad size and alignment, or shows that its own feed gives no more drop.
+ASAP7 has no layer above M9, so the bumps land on this block's own M9 and the
+drop measured from them is the whole on-die drop, with the block's own M8 and
+M9 mesh counted in it. Feeding every M9 strap as an ideal pin would leave that
+mesh counted by neither level, so it is not used.
 
 The static drop must stay within 2% of the supply on each rail. Sign-off adds
 1.2 mW for each payload macro and 1.5 mW for the sensor to what their Liberty
@@ -241,9 +256,9 @@ states. The sensor's Liberty states no power, so it counts exactly 1.5 mW. The
 payload macro's Liberty gives 1.345 pJ on every edge of each clock pin, about
 2.3 mW for each running clock pin at 850 MHz, so a macro counts up to about
 5.8 mW, and the south band's grid is designed for that. Gating the macro
-clocks by their enables keeps the average well below it. When this block is
-instanced in a core, the core's own grid adds its drop to this block's, so the
-2% is the share of this level and the level above must budget its own.
+clocks by their enables keeps the average well below it, and a bank write
+clocks only the copy of its port (section Payload storage), so each copy's
+write clock runs about a quarter as often as its bank is written.
 
 Verification
 ------------

@@ -65,8 +65,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  # two straps per rail over a payload macro, a stub about every 0.5 um along the sensor
-  set least 2
+  # straps over the whole width of a payload macro (eleven per rail at 0.54 um), a stub
+  # about every 0.5 um along the sensor
+  set least [expr {int(([$box xMax] - [$box xMin]) / ([$block getDbUnitsPerMicron] * 0.54)) - 1}]
   if {[$master getName] eq "droop_sensor"} {
     set least [expr {int(([$box xMax] - [$box xMin]) / ([$block getDbUnitsPerMicron] * 0.5)) - 2}]
   }

@@ -64,16 +64,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # payload macros: each draws up to 8 mA at the centre of its M4 pin lines, so the
-# straps over them are denser than the core's on M5 to M7
-define_pdn_grid -name payload -macro -cells fakeregfile_32x46 -voltage_domains CORE \
-  -orient {R0 MY} -halo {2.16 2.16 2.16 2.16}
-add_pdn_stripe -grid payload -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.3
-add_pdn_stripe -grid payload -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid payload -layer M7 -width 0.288 -spacing 0.504 -pitch 2.16 -offset 0.3
-add_pdn_connect -grid payload -layers {M4 M5}
-add_pdn_connect -grid payload -layers {M5 M6}
-add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid payload -layers {M7 M8}
+# straps over them are denser than the core's on M5 to M7. Pairs stand back to back
+# 0.02 um apart, and the generator drops a macro grid's straps where its halo overlaps
+# the neighbour's, which left the inner half of every macro without straps. Each
+# orientation therefore gets its own grid with no halo on the side that faces the pair.
+foreach {orient halo} {R0 {2.16 2.16 0 2.16} MY {0 2.16 2.16 2.16}} {
+  define_pdn_grid -name payload_$orient -macro -cells fakeregfile_32x46 -voltage_domains CORE \
+    -orient $orient -halo $halo
+  add_pdn_stripe -grid payload_$orient -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.3
+  add_pdn_stripe -grid payload_$orient -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.3
+  add_pdn_stripe -grid payload_$orient -layer M7 -width 0.288 -spacing 0.504 -pitch 2.16 -offset 0.3
+  add_pdn_connect -grid payload_$orient -layers {M4 M5}
+  add_pdn_connect -grid payload_$orient -layers {M5 M6}
+  add_pdn_connect -grid payload_$orient -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid payload_$orient -layers {M7 M8}
+}
 
 # sensor: M5 stubs about every 0.5 um per rail over the pin band, up to the M6 straps
 define_pdn_grid -name sensor -macro -instances u_droop_sensor -voltage_domains CORE -grid_over_pg_pins

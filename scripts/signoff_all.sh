@@ -40,6 +40,9 @@ step vt_mix_final env DEF=$final_results/6_final.def openroad -exit -no_init scr
 step scan_shift make scan-shift SIM_NETLIST="$final_netlist"
 step reset_sim make reset-sim SIM_NETLIST="$final_netlist"
 step bench_sizes make bench-sizes
+step views make views
+step check_views make check-views
+step liberty_budget python3 scripts/liberty_budget.py
 
 if [ -n "$failed_steps" ]; then
   echo "failed:$failed_steps"
