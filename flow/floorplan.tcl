@@ -60,8 +60,12 @@ set c [expr {4 * $margin * $margin - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
 set die_width [expr {$aspect * $die_height}]
 
-set sites [expr {int(ceil(($die_width - 2 * $margin) / $site_width))}]
-set rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
+# The outline was frozen at RTL freeze, when the sizes above gave 181.116 x 113.400 um. Later
+# RTL changes keep it, so the computed size is only reported beside the frozen one.
+set planned_width $die_width
+set planned_height $die_height
+set sites 3274
+set rows 404
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -81,6 +85,9 @@ foreach {label value} [list \
     "core width (um)" $core_width \
     "core height (um)" $core_height \
     "core area (um2)" [expr {$core_width * $core_height}] \
+    "planned die width (um)" $planned_width \
+    "planned die height (um)" $planned_height \
+    "utilization in the frozen core" [expr {($cell_area + $scan_area + $macro_area + $sensor_area) / ($core_width * $core_height)}] \
     "die width (um)" $die_width \
     "die height (um)" $die_height \
     "die aspect" [expr {$die_width / $die_height}]] {

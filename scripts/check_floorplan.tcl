@@ -184,7 +184,7 @@ proc scan_sinks {net} {
             set inst [$iterm getInst]
             if {[scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend waiting [$out getNet] } }
             }
         }
