@@ -1369,9 +1369,16 @@ module torun_iq_tb;
     require("whole-thread flushes of a full queue", full_queue_flushes, 2);
   endtask
 
-  // credits: the last entry, the last row of each bank, quota moves, the move rule and expiry
+  // credits: the last entry, the last row of each bank, a full bank drained on port 3, quota moves,
+  // the move rule and expiry
   task automatic run_credits();
     logic [31:0] data;
+    iq_request   load;
+    iq_request   consumers [$];
+    int          consumer_lane;
+    int          full_before;
+    int          waited;
+    int          issued_consumers;
     stall_limit = 0;
 
     // every entry held or reserved
@@ -1419,6 +1426,59 @@ module torun_iq_tb;
       rename.load_preference = 0;
       cycles(100);
     end
+
+    // The last rows of bank 2 are given back by port 3 alone. Every row of the bank holds a
+    // port-3 consumer of one held load, so after the load returns each pick frees one row,
+    // and the credits of the next cycle must count it.
+    rename.hold_random = 1;
+    wait_quiet();
+    write_quota(0, 40);
+    for (int t = 1; t < 4; t++)
+      write_quota(t, 8);
+    traffic_mixed();
+    pipe.stopped = 1;
+    full_before = checks.bank_full_cycles[2];
+    group_id++;
+    load = request(0, 3, 2);
+    rename.requests.push_back(load);
+    waited = 0;
+    while (load.uop == null && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // groups of four keep the lane of bank 2 fixed, with ready fillers of threads 1 to 3
+    consumer_lane = (6 - rename.arrivals % 4) % 4;
+    for (int i = 0; i < 32 && waited < 2000; i++) begin
+      int filler_thread;
+      group_id++;
+      filler_thread = 1;
+      for (int l = 0; l < 4; l++) begin
+        iq_request r;
+        if (l == consumer_lane) begin
+          r = request(0, 3, 0);
+          r.source1 = load;
+          consumers.push_back(r);
+        end else begin
+          r = request(filler_thread, filler_thread - 1, 0);
+          filler_thread++;
+        end
+        rename.requests.push_back(r);
+      end
+      while (rename.requests.size() > 0 && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    cycles(40);
+    require("cycles with bank 2 full of port-3 consumers", checks.bank_full_cycles[2] - full_before, 1);
+    pipe.stopped = 0;
+    wait_quiet();
+    issued_consumers = 0;
+    foreach (consumers[i])
+      if (issue_of(consumers[i]) != NEVER && consumers[i].uop.bank == 2)
+        issued_consumers++;
+    require("port-3 consumers issued from a full bank 2", issued_consumers, 32);
     stall_limit = 600;
 
     // quota moves with credits in flight; thread 3 idles and donates
