@@ -81,8 +81,8 @@ Findings of the first review
        first ring cycle after each reset, a packet inside a ring reset), and
        the four-state reset simulation (first credits and first ring byte
        in their cycles)
-     - pass on the RTL and on the final netlist of 217e3fa (four starts,
-       and the four-state reset simulation)
+     - pass on the RTL and on the final netlist (four starts, and the
+       four-state reset simulation), make signoff, e17d88d
    * - 8
      - The kit's payload model ORs writes into the old word.
      - minor
@@ -93,17 +93,20 @@ Findings of the first review
      - Sign-off counts about 5.8 mW per payload macro, not the planned 1.2 mW.
      - serious
      - The south band's grid is designed for 5.8 mW per macro: 2 um M8 and
-       M9 straps every 6 um per net, and over each macro M5, M6 and M7 straps
-       of each net every 0.54, 1.08 and 2.16 um; macro clocks are gated.
+       M9 straps every 6 um per net, and over each macro's whole width M5,
+       M6 and M7 straps of each net every 0.54, 1.08 and 2.16 um, with the
+       M6 straps joined from macro to macro; macro clocks are gated, and a
+       bank write clocks only the copy of its port class.
      - sign-off ``power`` and ``ir`` on the routed design
-     - open: 14.7 mV (2.10%) on VDD and 21.5 mV (3.08%) on VSS at the
-       macros, 217e3fa (10.6% and 12.4% on the first grid, 023b7aa)
+     - pass: 8.1 mV (1.15%) on VDD and 12.7 mV (1.82%) on VSS at the
+       macros, 2.5 mW a macro, make signoff, e17d88d (3.08% on VSS at 217e3fa,
+       12.4% on the first grid, 023b7aa)
    * - 10
      - M6 and M8 straps have no connection, because both are horizontal.
      - serious
      - Vertical M7 straps at a coarse pitch.
      - sign-off ``grid`` and ``ir``
-     - grid passes; ir open (see finding 9), 217e3fa
+     - pass, make signoff, e17d88d
    * - 11
      - The 765 ps load wakeup does not fit with merge and cancel gates in front
        of the ready flop.
@@ -111,16 +114,17 @@ Findings of the first review
      - The raw load match ends in a speculative flop; merge and cancel act in
        the next cycle.
      - placed and signed-off timing of the load-wakeup paths
-     - pass: +23.0 ps at SS at sign-off, load_wake_tag to the nibble-match
-       flops, 217e3fa (-1.1 ps on the layout of 023b7aa before the ECO stage)
+     - pass: +17.4 ps at SS at sign-off, load_wake_tag to the nibble-match
+       flops, make signoff, e17d88d (-1.1 ps on the layout of 023b7aa before the
+       ECO stage)
    * - 12
      - The sensor's 1.5 mW can't pass through one or two M5 straps.
      - serious
      - An M6 strap along the sensor's north edge on each rail, stitched by M5
        stubs about every 0.5 um.
      - sign-off ``ir``, drop at the sensor's pins
-     - pass: 5.1 mV (0.73%) on VDD and 7.9 mV (1.13%) on VSS at its pins,
-       217e3fa
+     - pass: 5.1 mV (0.73%) on VDD and 7.4 mV (1.06%) on VSS at its pins,
+       make signoff, e17d88d
 
 Cases of the second reading
 ---------------------------
@@ -176,3 +180,50 @@ Cases of the second reading
        always true.
      - bench run ``ring`` (bursts at the eight-cycle spacing)
      - pass, a941e4e
+
+Where the static drop is measured
+---------------------------------
+
+After the first full pass missed the 2% at the payload macros, feeding each
+net over its M9 straps as block pins was considered, and a second review of
+the plan with that change found two faults. Both held, and the change was
+withdrawn before any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 34 16 12
+
+   * - No.
+     - Case
+     - Resolution
+     - Covered by
+     - Result
+   * - 13
+     - Ideal M9 pins leave the block's own mesh uncounted. With every M9
+       strap held at the supply, only the part of the south-west macro's
+       drop below M9 is counted (about 1.35%), and the 12 mV that falls in
+       the block's own M8 and M9 between the bumps is counted by neither
+       level.
+     - The bump feed stays. The plan, the sign-off configuration and the
+       integration notes state the 40 um checkerboard (pitch, pad,
+       alignment) as an interface condition that the level above must meet
+       or improve on.
+     - sign-off ``ir`` with the bump feed
+     - pass: 1.15% on VDD and 1.82% on VSS at the
+       macros from the bump feed, make signoff, e17d88d
+   * - 14
+     - The 2% is given twice: the block measured from ideal pins and the
+       level above left to budget its own add to about 3.1%, and nothing
+       adds the two.
+     - The flat block's bump-fed figure is the whole on-die drop. Each
+       payload copy is written only for micro-ops of its port class, so a
+       bank write clocks one macro instead of four (a7a7fab), and the macro
+       grids cover each macro's whole width with the band's M6 straps joined
+       from macro to macro (34e1dbb).
+     - sign-off ``power`` and ``ir`` before and after; the whole bench list,
+       coverage, mutants and equivalence on the changed RTL
+     - pass: power 85.8 to 59.0 mW (macros 67.4 to
+       40.6 mW); drop at the macros 2.10%/3.08% to 1.15%/1.82%, cells
+       1.11%/1.84% to 0.68%/1.12%, sensor pins 0.73%/1.13% to 0.73%/1.06%
+       (217e3fa to e17d88d); bench, coverage 100%/100%, mutants 27 of 30 and 20
+       of 20, equivalence pass, make signoff, e17d88d

@@ -43,3 +43,40 @@ Three survivors remain, and none of them can change an output:
 * ``iq_regs.sv:56``, a write also loads the core's read-data register. The ring
   side samples that register only at a read's acknowledge, and the read has
   loaded it again by then.
+
+Port-class write enables
+------------------------
+
+The RTL change that writes each payload copy only for micro-ops of its port
+class (commit a7a7fab) kept the figures: a run of the mutant and coverage
+checks on it caught 27 of 30 and 20 of 20 with the same three survivors, and
+covered 100% of lines and branches. The same draw still meets the copy's read
+enable at ``iq_payload.sv:28``, and its argument above holds for the new write
+enables too, since each copy is read only by its own port.
+
+The bench changes that followed (a longer power-up reset and the extended
+``resets`` run, commit 4f4132d) moved the ``credits`` run's traffic, and the
+whole sign-off run of 1752a22 found a fourth survivor:
+
+.. code-block:: text
+
+   survivor 22 (all): rtl/iq_credit.sv:139: u_credit.left[3] stuck at 0 in
+   'left[p] && read_bank[p] == 2'(t)', in the logic of u_credit.left_in_bank
+
+The mutant stops counting a port-3 pick from bank 2 as giving back its row,
+and shows only in a cycle after such a pick has brought bank 2 back to exactly
+one spare row. The old traffic never had a port-3 pick leave a full bank 2.
+The ``credits`` run now fills bank 2 with port-3 consumers of one held load and
+lets them leave one pick at a time (commit e17d88d). With mutant 22 on, the run
+fails (``credit_count is 0..0, the model expects 0..249`` in cycle 4,787), and
+two new coverage checks of the run fail when the consumers land in bank 3.
+
+================================ =============== =============== ===============
+Check                            a7a7fab         1752a22         e17d88d
+================================ =============== =============== ===============
+mutants, all modules             27 of 30        26 of 30        27 of 30
+mutants, control logic           20 of 20        20 of 20        20 of 20
+lines and branches covered       100%, 100%      100%, 100%      100%, 100%
+================================ =============== =============== ===============
+
+The survivors of e17d88d are the three argued above.

@@ -129,3 +129,74 @@ tree on. Areas are the core area.
      - 0 router violations; deck clean but for stock rules
      - 19,285
      - record Whole sign-off
+   * - port-class write enables, stock macro grid (pir1, slk1)
+     - a7a7fab (die 181.926 x 113.940 um)
+     - GDS, ECO, sign-off power, ir, slack and electrical
+     - sign-off +18.1
+     - 0
+     - +13.4 (FF, sign-off)
+     - 76 gcell edges over adjusted capacity
+     - 0 router violations
+     - 19,469
+     - record Power grid, second round
+   * - a macro grid per orientation (pir2)
+     - 34e1dbb before the bridges (die 181.926 x 113.940 um)
+     - GDS, ECO, sign-off power and ir
+     - not measured
+     - not measured
+     - not measured
+     - 202 gcell edges over adjusted capacity
+     - 0 router violations
+     - 19,469
+     - record Power grid, second round
+   * - macro M6 straps 0.416 um wide with bridges
+     - 34e1dbb with wider M6 (not committed)
+     - detailed routing, stopped at the ninth pass
+     - not measured
+     - not measured
+     - not measured
+     - 554 gcell edges over adjusted capacity
+     - 57 violations at the ninth pass, not converging
+     - 19,469
+     - record Power grid, second round
+   * - ``make signoff`` from a clean checkout
+     - c2da737
+     - GDS, ECO, whole sign-off, own checks
+     - sign-off +10.5
+     - 0
+     - +12.5 (FF, sign-off)
+     - 204 gcell edges over adjusted capacity
+     - 0 router violations; deck clean but for stock rules
+     - 19,469
+     - record Whole sign-off, closure of the static drop (die area over the
+       goal)
+   * - ``make signoff`` from a clean checkout
+     - 1752a22
+     - GDS, ECO, whole sign-off, own checks, views
+     - flow +16.9, sign-off +17.4
+     - 0
+     - +12.7 (FF, sign-off)
+     - 210 gcell edges over adjusted capacity
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - record Whole sign-off, closure of the static drop (SIGNOFF PASS)
+   * - ``make signoff`` from a clean checkout (release 1.0)
+     - e17d88d
+     - GDS, ECO, whole sign-off, own checks, views
+     - flow +16.9, sign-off +17.4
+     - 0
+     - +12.7 (FF, sign-off)
+     - 210 gcell edges over adjusted capacity
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - record Whole sign-off, closure of the static drop (SIGNOFF PASS)
+   * - release run, ``signoff run --release``
+     - e17d88d
+     - whole sign-off with the release bars
+     - sign-off +17.4
+     - 0
+     - +12.7 (FF, sign-off)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - record Whole sign-off, release run (SIGNOFF PASS)

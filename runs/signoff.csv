@@ -3,16 +3,16 @@ torun_iq,bench_dependent_issue_gap_cycles,1
 torun_iq,bench_dispatch_to_issue_cycles,4
 torun_iq,bench_issue_per_cycle,4
 torun_iq,bench_throttle_latency_cycles,3
-torun_iq,cell_area_um2,8563.88
+torun_iq,cell_area_um2,8740.14
 torun_iq,core_area_um2,19284.9
 torun_iq,die_area_um2,20538.6
 torun_iq,excepted_endpoints,1216
 torun_iq,exceptions,18
-torun_iq,hold_slack_ns,0.012964
+torun_iq,hold_slack_ns,0.012712
 torun_iq,max_delays_ns,1.176
 torun_iq,period_ns,1.176
-torun_iq,power_mw,85.8463
-torun_iq,setup_slack_ns,0.023016
-torun_iq,synth_cells,54190
-torun_iq,timed_endpoints,25124
-torun_iq,wire_length_um,708737
+torun_iq,power_mw,58.9959
+torun_iq,setup_slack_ns,0.01742
+torun_iq,synth_cells,54534
+torun_iq,timed_endpoints,25380
+torun_iq,wire_length_um,701403

@@ -215,3 +215,115 @@ and metal density was not judged.
 The routed layout of this commit is ``runs/torun_iq_routed.png`` (``make
 picture-routed``; signal wires, the power grid hidden).
 
+
+Closure of the static drop
+--------------------------
+
+Three whole runs followed the port-class write enables (commit a7a7fab) and
+the new macro grids (record Power grid, second round), each ``make signoff``
+from a fresh clone on eight cores.
+
+The first, on c2da737, took about 1,900 s and passed every check but one:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1072 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail die_area_um2: 20729 (at most 20539)
+   SIGNOFF FAIL torun_iq (not signed off): 27 passed; failed: goals; ...
+   FAIL floorplan (6 s)
+
+The floorplan still sized the die from the synthesized area at 48%, and the
+64 copy-select flops of a7a7fab had grown it to 181.926 x 113.940 um, past the
+outline frozen at d1cd821. The floorplan now keeps the frozen 181.116 x
+113.400 um and reports the computed size beside it (48.4% of the frozen core).
+The project's floorplan check also failed: its trace of scan chain 1 stopped
+at a clock inverter (``CKINVDCx20``) that placement repair had put on the
+chain, although the scan shift simulation of the final netlist passed through
+it. The trace now follows clock inverters. The two layouts that the partial
+runs pir1 and pir2 of record Power grid measured had the same grown die.
+
+The second, on 1752a22, took 1,947 s and ended in ``SIGNOFF PASS torun_iq: 28
+passed``, with the project's 14 checks passing (views and their read-back
+check included). It showed mutant 22 surviving (26 of 30, above the bar of 85%),
+which the ``credits`` run now catches (record Mutants and coverage). The third
+run, on e17d88d, is the one that the README cites. It took 1,824 s, of which
+254 s built the layout, and printed:
+
+.. code-block:: text
+
+   PASS layout (254 s)
+   PASS  ir           2 of 2 items passed, 894 s
+   PASS  mutants      3 of 3 items passed, 952 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS torun_iq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS signoff_verdict (0 s)
+   ...
+   PASS views (44 s)
+   PASS check_views (26 s)
+   PASS liberty_budget (1 s)
+   14 passed, 0 failed
+
+Its DEF is identical to that of 1752a22, since only the testbench changed,
+and the ECO stage touched no net (flow setup slack at SS +16.9 ps before and
+after). The run wrote its figures to ``runs/signoff.csv``.
+
+Worst slack at each corner of the final layout (e17d88d; the layout equals that
+of 1752a22):
+
+========== ================================= ==================================
+Corner     Setup (func)                      Hold (func)
+========== ================================= ==================================
+SS         +17.4 ps, load wakeup             +32.9 ps, issue register scan path
+TT         +115.5 ps, load wakeup            +20.0 ps, issue register scan path
+FF         +164.9 ps, load cancel            +12.7 ps, ring node scan input
+========== ================================= ==================================
+
+TNS is zero at every corner, in both modes. Shift mode's worst setup is
++306.4 ps at SS, and its hold equals the functional figures. Clock skew was
+27.3 ps and port skew 9.5 ps; the clock report put the port registers within
+9.9 ps and the macro clock pins within 15.9 ps of the registers' mean at SS,
+against 58.8 ps.
+
+Static drop at the worst points, from ``ir/NET.voltage.csv``:
+
+============================== ============== ============== ============== ==============
+Worst static drop (TT, 0.7 V)  VDD, 217e3fa   VSS, 217e3fa   VDD, final     VSS, final
+============================== ============== ============== ============== ==============
+payload macros                 14.7 mV, 2.10% 21.5 mV, 3.08% 8.1 mV, 1.15%  12.7 mV, 1.82%
+standard cells                 7.8 mV, 1.11%  12.9 mV, 1.84% 4.8 mV, 0.68%  7.8 mV, 1.12%
+droop sensor pins              5.1 mV, 0.73%  7.9 mV, 1.13%  5.1 mV, 0.73%  7.4 mV, 1.06%
+============================== ============== ============== ============== ==============
+
+The worst VDD macro is ``u_payload.g_bank[2].g_port[2]`` and the worst VSS
+macro ``u_payload.g_bank[0].g_port[0]`` in the south-west corner. The power
+of the workload was 59.0 mW, 40.6 mW of it in the payload macros and the
+sensor. Utilization was 48.2% at the floorplan and 54.5% routed, 20.0% of the
+67,940 cells were SLVT, and the die was 181.116 x 113.400 um (20,538.6 um2).
+Not checked: the deck ran on 46 of 228 windows, and metal density was not
+judged.
+
+The routed layout of this commit is ``runs/torun_iq_routed.png`` (``make
+picture-routed``; signal wires, the power grid hidden).
+
+Release run
+-----------
+
+After ``make signoff`` of e17d88d, the release run ``signoff run
+signoff/torun_iq.toml --release -j 8`` ran in the same fresh clone on the
+layout that the target had built. It took 1,417 s and printed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 982 s
+   PASS  mutants      3 of 3 items passed, 1062 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS torun_iq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing is listed as pending, the configuration has no extra bench and no
+fault of its own, and the record check compared the run's figures with those
+that ``make signoff`` had just written to ``runs/signoff.csv`` (the file
+committed beside this record). Its figures equal those of the ``make
+signoff`` run.

@@ -1,0 +1,529 @@
+Torun-IQ integration notes
+==========================
+
+Torun-IQ (top ``torun_iq``) is delivered to the core as a hard block. The
+block is a rectangle of 181.116 x 113.400 um with its signal pins on the
+north, south and west edges and its supply on M9 straps over the whole area.
+It runs on the core clock ``clk`` and on the register ring's clock
+``ring_clk``, and it contains the droop sensor, which must stay where every
+core's calibration expects it. This document gives what the level above needs
+to place, feed, clock, constrain and test the block. Behaviour at the ports
+is ruled by the Torun-IQ interface specification, and the structure and
+budgets by the Torun-IQ implementation plan.
+
+Figures name the run and the commit that gave them. "make signoff, e17d88d" is
+the run of ``make signoff`` from a clean checkout of release 1.0 (commit
+e17d88d), with its layout (``build/flow/results/asap7/torun_iq/eco/``) and its
+sign-off reports (``build/signoff/torun_iq/``).
+
+Outline and orientation
+-----------------------
+
+================================ =============================================
+Item                             Value
+================================ =============================================
+die                              181.116 x 113.400 um, origin at the
+                                 south-west corner
+core rows                        2.160 um in from every edge
+orientation                      N (R0) only
+routing inside the block         M1 to M7 for signals, M8 and M9 for the grid
+routing layers free above it     none
+================================ =============================================
+
+The block must be placed in orientation N. A mirror about the vertical axis
+puts the droop sensor at two thirds of the width instead of one third, and a
+mirror about the horizontal axis exchanges the north and south pin edges.
+
+M8 and M9 carry the block's own supply mesh over the whole outline (see
+Power), so no layer is left above the block for the core's routing. Core
+signals must go round the block, and the core's own grid meets the block only
+at the bumps described below.
+
+Pin map
+-------
+
+Pins are placed by edge and layer as ``flow/pins.tcl`` constrains them and as
+the final layout of make signoff, e17d88d, has them. Offsets are measured
+along the edge from the die's south-west corner (x on the north and south
+edges, y on the west edge). Pin shapes are 0.024 x 0.084 um on M5, 0.032 x
+0.069 um on M7, and of the same size on M4 and M6 on the west edge. Exact
+positions are in the abstract LEF of the views. The east edge has no pins.
+
+North edge (y = 113.400 um):
+
+===================== === ===== =========== ===================
+Port                  Dir Pins  Layers      Offset (um)
+===================== === ===== =========== ===================
+``rst_n``             in  1     M7          3.02
+``credit_count``      out 12    M5, M7      3.66 to 28.28
+``disp_valid``        in  4     M5, M7      23.96 to 50.51
+``disp_thread``       in  8     M5, M7      24.02 to 42.49
+``flush_rob``         in  32    M5, M7      38.10 to 56.60
+``flush_valid``       in  4     M5, M7      39.25 to 39.76
+``disp_payload``      in  184   M5, M7      40.96 to 97.36
+``disp_port``         in  8     M5, M7      72.35 to 74.17
+``clk``               in  1     M5          81.66
+``disp_dest_tag``     in  32    M5, M7      120.06 to 170.17
+``disp_src1_tag``     in  32    M5, M7      158.67 to 178.04
+``disp_src2_tag``     in  32    M5, M7      174.42 to 177.56
+``disp_src1_ready``   in  4     M7          175.18 to 178.00
+``disp_src2_ready``   in  4     M5, M7      175.44 to 177.62
+===================== === ===== =========== ===================
+
+South edge (y = 0). The 73 pins of each issue port (``issue_valid``,
+``issue_thread``, ``issue_dest_tag``, ``issue_src1_tag``, ``issue_src2_tag``
+and ``issue_payload`` of that port) lie under the port's own group of four
+payload macros, and the load and issued-tag pins lie in the gap between the
+groups of ports 1 and 2:
+
+===================== === ===== =========== ===================
+Port                  Dir Pins  Layers      Offset (um)
+===================== === ===== =========== ===================
+issue port 0          out 73    M5, M7      4.38 to 32.99
+issue port 1          out 73    M5, M7      40.40 to 66.01
+``load_wake_valid``   in  2     M5, M7      111.95 to 112.00
+``load_wake_tag``     in  16    M5, M7      112.08 to 112.86
+``load_cancel``       in  2     M5, M7      112.96 to 112.98
+``issued_tag_valid``  out 4     M5, M7      113.05 to 113.23
+``issued_tag``        out 32    M5, M7      113.24 to 114.97
+issue port 2          out 73    M5, M7      115.02 to 143.70
+issue port 3          out 73    M5, M7      148.09 to 176.72
+===================== === ===== =========== ===================
+
+West edge (x = 0):
+
+===================== === ===== =========== ===================
+Port                  Dir Pins  Layers      Offset (um)
+===================== === ===== =========== ===================
+``scan_in``           in  9     M4, M6      16.28 to 101.05
+``scan_out``          out 9     M4, M6      22.91 to 100.18
+``scan_en``           in  1     M4          59.87
+``ring_out_data``     out 8     M4, M6      66.49 to 80.99
+``ring_clk``          in  1     M6          72.14
+``ring_in_data``      in  8     M4, M6      74.17 to 78.42
+``ring_out_frame``    out 1     M6          80.21
+``ring_in_frame``     in  1     M4          82.72
+``ring_rst_n``        in  1     M6          84.56
+===================== === ===== =========== ===================
+
+Clocks
+------
+
+============ ========= ===================================================
+Clock        Period    Relation
+============ ========= ===================================================
+``clk``      1,176 ps  core clock, 850 MHz, signed off at SS, 0.63 V, 100 C
+``ring_clk`` 4,000 ps  asynchronous to ``clk``
+both, shift  10,000 ps scan shift, each clock from its own pin
+============ ========= ===================================================
+
+The two clocks meet only in the register ring's four-phase handshake. The
+request, the acknowledge and the core's reset cross through two-flop
+synchronizers, and the address, data and read value are held stable while the
+request or acknowledge is high. The core must treat ``clk`` and ``ring_clk``
+as asynchronous and time no path between them. Inside the block each
+crossing is bounded to one core period with no hold check.
+
+The core's clock tree sees the block's ``clk`` pin as one sink with the
+insertion delay below, and balances it against its own registers. The
+delays are the mean rising arrival from the clock pin, with the extracted
+wires, from the clock report of make signoff, e17d88d
+(``scripts/clock_report.tcl``):
+
+======== ========== ============== =============== =============== ========
+Clock    Corner     All registers  Port registers  Payload macros  Sensor
+======== ========== ============== =============== =============== ========
+clk      SS         262.1 ps       261.9 ps        256.4 ps        249.3 ps
+clk      TT         189.2 ps       189.8 ps        186.7 ps        182.5 ps
+clk      FF         147.9 ps       149.1 ps        147.2 ps        144.5 ps
+ring_clk SS         69.7 ps        69.7 ps
+ring_clk TT         50.6 ps        50.7 ps
+ring_clk FF         39.9 ps        40.0 ps
+======== ========== ============== =============== =============== ========
+
+At SS the port registers of ``clk`` range from 252.3 to 269.1 ps and the
+macro clock pins from 246.3 to 263.2 ps, all within 15.9 ps of the registers'
+mean, against a bound of 58.8 ps (5% of the period). The port budgets below
+count from the port registers' mean arrival, so the core's tree should
+deliver its edge to the block's ``clk`` pin 261.9 ps (SS) ahead of the edge at
+its own neighbouring registers.
+
+Port budgets
+------------
+
+Every input, the clocks included, is assumed to be driven by a
+``BUFx2_ASAP7_75t_R`` cell, and every output to drive 3 fF. The external
+delays are counted from the mean clock arrival at the block's port
+registers. Slack is the worst of each group from the sign-off timing of make
+signoff, e17d88d, setup at SS and hold at FF, with extracted wires and 5% OCV.
+
+====================== ====== ========== ========= ============ ============
+Ports                  Dir    Clock      External  Setup slack  Hold slack
+                                         delay     (SS)         (FF)
+====================== ====== ========== ========= ============ ============
+``disp_*``             in     clk        530 ps    30.7 ps      21.4 ps
+``flush_*``            in     clk        590 ps    277.1 ps     19.7 ps
+``credit_count``       out    clk        590 ps    281.2 ps     82.4 ps
+``issue_*``            out    clk        470 ps    298.1 ps     49.3 ps
+``load_*``             in     clk        765 ps    17.4 ps      27.7 ps
+``issued_tag*``        out    clk        765 ps    91.4 ps      87.6 ps
+``ring_in_*``          in     ring_clk   2,000 ps  1,811.3 ps   14.9 ps
+``ring_out_*``         out    ring_clk   2,000 ps  1,808.8 ps   49.8 ps
+``scan_in``            in     own chain  50%       320.4 ps     12.7 ps
+``scan_out``           out    own chain  50%       290.7 ps     42.2 ps
+``rst_n``              in     none       1,176 ps  1,084.6 ps   none
+``ring_rst_n``         in     none       1,176 ps  1,099.3 ps   none
+====================== ====== ========== ========= ============ ============
+
+Every output comes straight from a register, through buffers only:
+``issue_*`` and ``issued_tag*`` from the issue and issued-tag registers
+(``iq_issue``), ``credit_count`` from the credit register (``iq_credit``),
+``ring_out_*`` from the ring node's output register (``ring_node``) and each
+``scan_out`` from the last flop of its chain. The dispatch, flush and ring
+inputs end in registers at their edge. ``disp_valid`` and ``disp_thread``
+also reach the credit unit's reservation count in the same cycle, which gives
+the north edge its smallest slack. ``load_wake_*`` and ``load_cancel`` pass the
+predecode and the wakeup trunk before their registers, and use most of the
+cycle as planned. The scan pins have no budget in the specification and are
+given half the period of their chain's clock each way, in both modes. The
+reset pins reach only their synchronizers and are bounded to one core period.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin. Each is synchronized
+in its own domain and then acts synchronously, so each clock must run while
+its reset is low. The rules are those of the interface specification, section
+Resets.
+
+============== ============ ================= =========================================
+Reset          Domain       Minimum low time  While the domain is in reset
+============== ============ ================= =========================================
+``rst_n``      ``clk``      8 ``clk`` cycles  every entry empty, no credits
+                                              (``credit_count`` is 0), unspent credits
+                                              dropped, issue and issued-tag outputs 0,
+                                              dispatch, flush and load inputs ignored,
+                                              every register at its reset value, ring
+                                              packets for this node pass unacknowledged
+``ring_rst_n`` ``ring_clk`` 4 ``ring_clk``    ``ring_out_*`` are 0, incoming bytes are
+                            cycles            discarded, bytes in flight are lost, the
+                                              core domain runs on and keeps its registers
+============== ============ ================= =========================================
+
+The internal reset follows its pin by two rising edges of its own clock when
+asserted and when released. Outputs are at their reset values from the cycle
+after the first edge of the internal reset until the domain leaves reset.
+
+At power-up both resets are applied together, with both clocks running, each
+for at least its minimum. The specification does not order their release.
+After ``rst_n`` is released, the first credits are granted in the first core
+cycle out of reset and shown on ``credit_count`` in the cycle after, so
+rename can dispatch from the third cycle after the internal reset ends. After
+``ring_rst_n`` is released, the first byte that the node accepts is the one
+at the pins in the first ring cycle out of reset. While the ring side sees
+the core reset, packets for this node leave unacknowledged, so a ring
+controller that starts the ring before the core must expect its first
+accesses to be refused. An access that meets either reset boundary is
+either carried out and acknowledged, or neither.
+
+A reset of one domain alone assumes that the other domain has been reset
+since power-up.
+
+Scan
+----
+
+======= ============ ======= ===================================
+Chain   Clock        Flops   Ports
+======= ============ ======= ===================================
+0 to 7  ``clk``      682     ``scan_in[0:7]``, ``scan_out[0:7]``
+8       ``ring_clk`` 178     ``scan_in[8]``, ``scan_out[8]``
+======= ============ ======= ===================================
+
+The chains use the kit's SDFH scan flops, whose only output is inverted. With
+the buffers and inverters between them, every chain of the final netlist is
+non-inverting from ``scan_in`` to ``scan_out``, as traced by
+``scripts/scan_chains.py`` and shifted end to end in the simulator (make
+signoff, e17d88d). No chain mixes the two clocks, and no chain ends on a
+synchronizer's first stage.
+
+``scan_en`` at 1 selects the scan input of every flop and opens every clock
+gate. It is a static input with its own buffer tree inside the block, and
+must be 0 in functional operation. The signed-off shift mode runs both
+clocks at 10 ns (100 MHz), with ``scan_in`` driven and ``scan_out``
+strobed at mid-cycle. A tester shifts chains 0 to 7 with ``clk`` and chain 8
+with ``ring_clk``, 682 shift cycles for a full load of the longest chain.
+Capture at speed is not a signed-off mode.
+
+Power
+-----
+
+The supply pins are the block's M9 straps: 2 um wide, running north to south
+from y = 2.151 to 111.249 um, one strap of each net every 6 um. VDD straps
+are centred at x = 174.16 - 6k um (29 straps) and VSS straps at x = 177.16 -
+6k um (30 straps). M8 carries horizontal straps of the same width and pitch
+under them.
+
+The block is signed off with its supply fed by micro-bumps, and that feed is
+an interface condition: the level above must land bumps at this pitch and
+alignment, or show that its own feed gives the block's macros no more drop.
+The bumps stand at a 40 um pitch in a checkerboard, at x = 20, 60, 100, 140
+and 180 um and y = 20, 60 and 100 um of the block, with VDD where the column
+and row numbers (counted from 0) add up to an even number. Each bump has a
+16 um pad that lands on every M9 strap of its net lying wholly beneath it.
+
+======================= ==============================================
+Bump site (x, y) in um  Net
+======================= ==============================================
+(20, 20), (20, 100)     VDD
+(60, 60)                VDD
+(100, 20), (100, 100)   VDD
+(140, 60)               VDD
+(180, 20), (180, 100)   VDD
+(20, 60)                VSS
+(60, 20), (60, 100)     VSS
+(100, 60)               VSS
+(140, 20), (140, 100)   VSS
+(180, 60)               VSS
+======================= ==============================================
+
+The kit has no layer above M9, so the bumps land on the block's own M9 and the
+drop measured from them is the whole on-die drop of the block's supply, with
+its own M8 and M9 mesh counted in it. Feeding every M9 strap as an ideal pin
+would leave that mesh counted by neither level. Worst static drop at TT
+(0.7 V) with the power of the sustained workload (make signoff, e17d88d):
+
+======================= =================== ===================
+Where                   VDD                 VSS
+======================= =================== ===================
+payload macros          8.1 mV, 1.15%       12.7 mV, 1.82%
+standard cells          4.8 mV, 0.68%       7.8 mV, 1.12%
+droop sensor pins       5.1 mV, 0.73%       7.4 mV, 1.06%
+======================= =================== ===================
+
+The drop stays within the specification's 2% on both rails. The worst VDD
+macro is ``u_payload.g_bank[2].g_port[2]``, between the VDD bumps at x = 100
+and 180 um, and the worst VSS macro ``u_payload.g_bank[0].g_port[0]`` in the
+south-west corner, about 45 um from the VSS bumps at (60, 20) and (20, 60).
+Nearly all of that drop falls in the M8 and M9 mesh and the payload band
+between the bumps and the macros: with every M8 strap held at the supply, the
+worst macro sees about 2 mV (record Power grid). A feed sparser or further
+from the south band than the condition above raises it first.
+
+The sustained workload draws 59.0 mW at TT (make signoff, e17d88d), of which
+2.3 mW is leakage and 40.6 mW is in the macros. The sixteen payload macros
+count 39.1 mW: 19.9 mW from their Liberty (clock-pin energy and leakage) and
+19.2 mW from the specification's 1.2 mW each. A bank write clocks only the
+payload copy of the micro-op's port class, and each copy's read clock runs
+only when its port reads that bank. The sensor counts exactly its 1.5 mW.
+
+Droop sensor
+------------
+
+====================== ==================================================
+Item                   Value
+====================== ==================================================
+instance               ``u_droop_sensor`` (``droop_sensor``)
+body                   9.990 x 8.100 um, from (55.404, 52.650) to
+                       (65.394, 60.750) um
+centre                 (60.399, 56.700) um, against the mark of
+                       (60.372, 56.700) um at one third of the width and
+                       half the height (off by 0.027 um and 0 um)
+hard placement halo    2 um on every side
+routing over the body  M5 and above only (M1 to M4 blocked)
+supply pins            M4 on its north edge, VDD at y = 60.294 to 60.606 um,
+                       VSS at y = 59.910 to 60.222 um
+supply                 1.5 mW from VDD
+signal pins            ``clk``, ``threshold[5:0]``, ``alarm``, on M5 at the
+                       south edge of the body
+====================== ==================================================
+
+Each supply pin is fed by an M6 strap along the sensor's north edge, stitched
+to it by M5 stubs about every 0.5 um. The sensor's Liberty states no power, so
+sign-off counts exactly the specified 1.5 mW. The position holds only in
+orientation N of the block.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/`` from the
+routed database after the ECO stage, rebuilding the layout first if needed.
+``make check-views`` reads every view back in a fresh session and fails
+unless the pin names and directions of the LEF, each Liberty model and the
+netlist agree, the SPEF reads without a warning, the supply pins lie on M9,
+and each SDC matches every object it names. ``VIEWS_INPUT`` may name another
+finished results folder. The SPEF is the flow's extraction with the
+platform's one set of extraction rules (``rcx_patterns.rules``), which stands
+for every corner, and the timing models read it. Sign-off extracts its own.
+Each timing model was written in a session of its own, from the functional
+constraints without their driving cell, with ``scan_en`` free. Its
+clock-to-output arcs and clock tree paths carry no OCV derate and no clock
+uncertainty, which the level above applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``torun_iq.gds``
+     - merged GDS of the block
+   * - ``torun_iq.lef``
+     - abstract: outline, pins, obstructions
+   * - ``torun_iq_ss.lib``, ``torun_iq_tt.lib``, ``torun_iq_ff.lib``
+     - timing model at each corner
+   * - ``torun_iq.v``
+     - final netlist
+   * - ``torun_iq.spef``
+     - extracted parasitics
+   * - ``torun_iq_func.sdc``, ``torun_iq_shift.sdc``
+     - constraints of each mode, standing alone
+   * - ``droop_sensor.lef``, ``droop_sensor_ss.lib``, ``droop_sensor_tt.lib``,
+       ``droop_sensor_ff.lib``, ``droop_sensor.sv``
+     - the sensor's abstract, Liberty at each corner and stub
+
+These rest on estimates or were not checked:
+
+* The payload macro has a typical Liberty view alone, and its power view
+  gives clock-pin energy only. Its arcs are used at every corner with twice
+  the OCV derate, so the SS and FF figures of the timing model that pass
+  through a payload macro, and every power and drop figure, are estimates.
+* The sensor's three Liberty views give the same 250 ps clock-to-alarm arc
+  at every corner, as specified, and are also derated twice.
+* The DRC deck ran on 46 of the die's 228 windows. Metal density was not
+  judged.
+* The kit has no antenna rules, so antennas were not checked.
+* The kit has no LVS deck. The GDS's metal and vias were traced to the
+  cells' pins without extracting devices, and DRC and LVS took both macros
+  as black boxes from their LEF pins.
+
+Throttle latency
+~~~~~~~~~~~~~~~~
+
+The rule, as the interface specification states it (section Throttle): the
+sensor's ``alarm`` is registered at every edge of ``clk``, and if ``alarm``
+rises in cycle A, select is limited to two ports from A+1, so the issue ports
+show at most two valid micro-ops from cycle A+3 on. The limit is measured
+from the cycle in which ``alarm`` rises at the sensor's pin to the first
+cycle with at most two issues, and must be 3 cycles or fewer.
+
+The testbench measures it at the pins. For every alarm, from its rise to
+three cycles after its fall, it finds the first cycle from which every cycle
+shows at most two issues, fails the run if the alarm had no effect, and
+prints the worst case as ``FIGURE throttle_latency_cycles``. Independently,
+every output bit is compared in every cycle with the reference model, whose
+throttle follows the specification, so a latency of one cycle more would
+fail any run with an alarm. The alarm comes from two sources: the sensor
+model raises it on demand (``alarm_for``), and it raises it from the supply
+level when the measured level falls below ``THRESHOLD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Alarms
+     - RTL
+     - Final netlist
+   * - ``throttle``
+     - 1, 2, 3, 5, 40 and 9 cycles, one from the threshold, one while the
+       counter saturates
+     - 3
+     - 3 from each of the four starts
+   * - ``random``, seed 1
+     - three forced alarms of 1 to 20 cycles in each of six phases, and
+       those of the supply level
+     - 3
+     - 3 from each of the four starts
+   * - ``random``, seed 2, ring phase 1.3 ns
+     - as for seed 1
+     - 3
+     - 3 from each of the four starts
+   * - ``random``, seed 3, ring phase 3.6 ns
+     - as for seed 1
+     - 3
+     - 3 from each of the four starts
+
+The figures come from make signoff, e17d88d: the RTL ones from the sign-off
+command's bench check and the netlist ones from its gate-level simulation of
+the final netlist, which starts each run from three random states and from
+all ones. In each phase of the random runs the sensor's supply level then
+moves to a random code from 30 to 63 for 100 to 300 cycles, which raises the
+alarm wherever that code lies below the threshold. The testbench keeps its
+record of issues from the rise of every alarm until the alarm has been
+judged, however long it lasts.
+
+The alarm path starts at the sensor's ``alarm`` pin, 250 ps after the clock
+edge at every corner (275 ps late and 225 ps early with the doubled derate),
+and passes one AND gate into the alarm register ``u_throttle.throttled``. On
+the final layout of make signoff, e17d88d, its setup slack is 789.3 ps at SS and
+its hold slack 219.8 ps at FF (hold at SS 230.8 ps, setup at FF 825.2 ps).
+These come from ``report_checks -from u_droop_sensor/alarm`` in a separate
+session on the final DEF with sign-off's extracted parasitics of each corner
+and the functional constraints. Sign-off's own report lists each endpoint's
+worst path only: at FF it gives the same 825.2 ps of setup from the alarm pin,
+and at SS the register's worst setup path starts at the core reset
+synchronizer (740.0 ps).
+
+Not checked: the sensor's analog behaviour and its own delay (the testbench's
+model and the Liberty give exactly 250 ps), an alarm that changes within a
+cycle of the clock edge, and the latency at the sensor pin on silicon beyond
+what static timing covers.
+
+Liberty model against the budgets
+---------------------------------
+
+The timing models of ``make views`` are set against the port budgets by
+``scripts/liberty_budget.py``, which ``make signoff`` runs. The tables are its
+output for the models of make signoff, e17d88d. They are estimates beside the
+sign-off timing, which reads the flat design: sign-off's worst input setup is
++17.4 ps at ``load_wake_tag`` at SS, where the model reads 51 ps, because
+sign-off takes the reference register's derated clock arrival and the
+driver's slew. Every margin is positive. The models were written with
+``scan_en`` free, as the flow times the design, so the scan pins keep their
+checks.
+
+Times are in ps. Inputs compare the model's setup and hold at the pin, at zero transition, with the limits T - 35 - Dmax - L and Dmin + L - 8. Outputs compare the late and early clock-to-output with 3 fF beside the pin's own, derated by 1.05 and 0.95, with T + L - 35 - Dmax (at most) and L + 8 - Dmin (at least). T is the clock period and Dmax and Dmin the external delays of the constraints, which count from the mean clock arrival at the registers. L stands for that arrival, taken as the midpoint of the model's earliest and latest clock tree path. A positive margin meets the budget.
+
+Model at SS
+~~~~~~~~~~~
+
+Clock tree paths: clk from 230 to 271 (L = 251), ring_clk from 54 to 60 (L = 57).
+
+===============  ===  ========  ====  ===============  ====  =====  ======  =====  =====  ======
+Group            Dir  Clock     Pins  Delay max / min  Late  Limit  Margin  Early  Limit  Margin
+===============  ===  ========  ====  ===============  ====  =====  ======  =====  =====  ======
+``disp_*``       in   clk       308   530 / 0          294   360    67      236    243    7
+``flush_*``      in   clk       36    590 / 0          -15   300    315     217    243    26
+``credit_*``     out  clk       12    590 / 0          551   802    250     412    259    154
+``issue_*``      out  clk       292   470 / 0          663   922    258     357    259    98
+``issued_tag*``  out  clk       36    765 / 0          567   627    59      414    259    155
+``load_*``       in   clk       20    765 / 0          74    125    51      175    243    68
+``ring_in_*``    in   ring_clk  9     2000 / 0         83    1908   1825    0      49     50
+``ring_out_*``   out  ring_clk  9     2000 / 0         220   2022   1802    175    65     110
+``scan_*``       in   clk       1     0 / 0            640   890    251     169    243    74
+``scan_*``       in   clk       8     588 / 0          -49   302    352     186    243    57
+``scan_*``       in   ring_clk  1     2000 / 0         48    1908   1860    1      49     48
+``scan_*``       out  clk       8     588 / 0          543   804    260     342    259    83
+``scan_*``       out  ring_clk  1     2000 / 0         200   2022   1822    165    65     100
+===============  ===  ========  ====  ===============  ====  =====  ======  =====  =====  ======
+
+Model at FF
+~~~~~~~~~~~
+
+Clock tree paths: clk from 132 to 154 (L = 143), ring_clk from 32 to 36 (L = 34).
+
+===============  ===  ========  ====  ===============  ====  =====  ======  =====  =====  ======
+Group            Dir  Clock     Pins  Delay max / min  Late  Limit  Margin  Early  Limit  Margin
+===============  ===  ========  ====  ===============  ====  =====  ======  =====  =====  ======
+``disp_*``       in   clk       308   530 / 0          175   468    293     128    135    7
+``flush_*``      in   clk       36    590 / 0          -37   408    445     128    135    7
+``credit_*``     out  clk       12    590 / 0          285   694    409     225    151    74
+``issue_*``      out  clk       292   470 / 0          375   814    439     191    151    40
+``issued_tag*``  out  clk       36    765 / 0          310   519    209     231    151    80
+``load_*``       in   clk       20    765 / 0          52    233    181     102    135    33
+``ring_in_*``    in   ring_clk  9     2000 / 0         34    1931   1897    10     26     16
+``ring_out_*``   out  ring_clk  9     2000 / 0         110   1999   1889    90     42     48
+``scan_*``       in   clk       1     0 / 0            285   998    713     107    135    28
+``scan_*``       in   clk       8     588 / 0          -50   410    460     112    135    23
+``scan_*``       in   ring_clk  1     2000 / 0         16    1931   1914    12     26     14
+``scan_*``       out  clk       8     588 / 0          286   696    410     183    151    32
+``scan_*``       out  ring_clk  1     2000 / 0         101   1999   1898    86     42     44
+===============  ===  ========  ====  ===============  ====  =====  ======  =====  =====  ======
