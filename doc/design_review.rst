@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work, on the requirements and the plan
 alone, by working concrete cases through it. A second reading of the plan
-added the cases of the second table. Each finding below that held is fixed in
-the plan or the interface specification and is covered by a testbench run or a
-layout run. Results name the run and the commit that gave them.
+added the cases of the second table. The release 1.1 change was reviewed in
+the same way before its ECO was made, and its findings form the last table.
+Each finding below that held is fixed in the plan or the interface
+specification and is covered by a testbench run or a layout run. Results name
+the run and the commit that gave them.
 
 Findings of the first review
 ----------------------------
@@ -227,3 +229,137 @@ withdrawn before any run.
        1.11%/1.84% to 0.68%/1.12%, sensor pins 0.73%/1.13% to 0.73%/1.06%
        (217e3fa to e17d88d); bench, coverage 100%/100%, mutants 27 of 30 and 20
        of 20, equivalence pass, make signoff, e17d88d
+
+Findings on release 1.1
+-----------------------
+
+Release 1.1 adds the CONTROL register and its QUOTA_HOLD bit as a functional
+ECO on the signed-off layout of release 1.0. The change was reviewed on the
+requirements, the plan with its release 1.1 section, and the released interface
+specification and sign-off configuration. The quota rule held in every cycle
+case worked (CONTROL and QUOTA writes in L and L+1, INTERVAL at 0, a reset of
+either domain in mid-access). The findings below concern how the change is
+made, checked and documented, and each is fixed in the plan. Checks named
+without a configuration are those of the ECO's configuration,
+``torun_iq_eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 15
+     - Nothing synthesizes the patched RTL. Equivalence then compares the
+       ECO netlist with release 1.0's netlist, in which the CONTROL flop has
+       no partner and the read data at 0x07 differs, and gate simulation of
+       the patched bench waits for ever for the acknowledge of 0x07.
+     - serious
+     - Make synthesizes the patched copy with the release's synthesis script
+       and settings, and the ECO configuration names that netlist as its
+       synthesis result.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim`` (make signoff)
+     - open
+   * - 16
+     - An edit list of the new flop and the move gate leaves 0x07
+       unreachable and its read-back wrong. The ring node's address checks
+       refuse 0x07, so no request rises and the packet leaves
+       unacknowledged, and the read mux's default arm returns
+       THROTTLE_CYCLES at 0x07 (0x0103 with 0x0102 there and the hold set).
+     - serious
+     - The edit list is taken from the difference of the patched and
+       released netlists and RTL. It includes both address checks of the
+       ring node, the write decode, all sixteen read data bits at 0x07 and
+       the acknowledge.
+     - bench run ``ring`` (CONTROL written, read back and cleared with the
+       other registers non-zero) on the patched RTL, and sign-off
+       ``gatesim`` on the ECO netlist
+     - open
+   * - 17
+     - An added SDFH flop, whose only output is inverted, makes its chain
+       683 flops long and inverting. A tester program written to the
+       integration notes (682 flops, non-inverting) then loads that chain
+       one position off and reads it inverted, while a scan check that takes
+       length and polarity from its own trace still passes.
+     - serious
+     - The flop is stitched with an inverter where needed, so that the chain
+       stays non-inverting. The release 1.1 integration notes give the
+       chain's new length, and the scan shift check holds every chain to the
+       length and polarity stated there.
+     - scan shift check on the ECO netlist, with its fault cases (a chain
+       of wrong polarity, a chain of wrong length)
+     - open
+   * - 18
+     - The new flop, placed by nearness, can take a dispatch lane clock gated
+       by ``disp_valid``. With the queue idle a CONTROL write then gets no
+       edge but is acknowledged, and the quotas still move. A ``ring_clk``
+       leaf in the west band gives an unsynchronized path into the quota
+       logic and a chain of mixed clocks.
+     - serious
+     - The flop stands beside the core-domain registers in the west band and
+       takes the ungated ``clk`` leaf that clocks INTERVAL.
+     - sign-off ``crossings`` and ``equiv``; the floorplan check's chain
+       clocks on the ECO layout; a bench case that writes CONTROL with the
+       queue idle
+     - open
+   * - 19
+     - The release 1.1 specification exists only as a patch in the build
+       folder. The committed interface specification lists no 0x07 and
+       refuses any access to an unlisted address, so a check written from
+       the handed-over documents expects 0x07 to be refused, and firmware has
+       no description of CONTROL.
+     - serious
+     - The interface specification and the integration notes are edited in
+       the repository, with CONTROL and the handling of 0x07 marked as
+       release 1.1. Only the RTL, model and testbench changes stand as
+       patches in ``eco/``.
+     - the interface specification (Registers, Quota unit, Register ring,
+       Resets) and the integration notes as landed
+     - open
+   * - 20
+     - The timing ECO stage reads the base variant's routed database and
+       writes the variant that ``torun_iq`` signs off, removing every filler
+       in each round. A functional ECO run through it replaces the start of
+       the frozen comparison with the changed layout.
+     - serious
+     - The functional ECO writes a flow variant of its own (``eco1``) from
+       the release 1.0 database and leaves release 1.0's variant (``eco``)
+       as it is. The timing ECO stage runs on the new database only.
+     - make signoff, signing off ``torun_iq`` and ``torun_iq_eco1`` from
+       one clean checkout
+     - open
+   * - 21
+     - Only the limits are locked, so an edit in place of the RTL or the
+       bench list still passes the lock check and rebuilds a different
+       release 1.0.
+     - minor
+     - ``rtl/``, ``tb/`` and ``design.json`` of release 1.0 are locked.
+     - sign-off ``lock``
+     - open
+   * - 22
+     - Incremental detailed routing also moves neighbouring nets, so a bound
+       on rerouted nets at the count of touched nets fails.
+     - minor
+     - The count of rerouted nets (``nets_rerouted``) is recorded, and its
+       bound is taken from a trial run.
+     - sign-off ``goals``
+     - open
+   * - 23
+     - The flow's database can have a newer schema than the sign-off
+       command reads, so a frozen start given as that database can't be
+       read and the check fails.
+     - minor
+     - The frozen start is release 1.0's final DEF.
+     - sign-off ``frozen``
+     - open
+   * - 24
+     - The bench is at the sign-off command's limit of twelve runs, so a
+       thirteenth run for CONTROL fails the design check.
+     - minor
+     - The CONTROL cases join existing runs, and the bench keeps twelve.
+     - sign-off ``design`` and ``bench`` (twelve runs)
+     - open

@@ -375,30 +375,54 @@ With INTERVAL at 0 no interval ends, nothing is counted and nothing moves.
 Credits already granted are not taken back when a quota falls, and the thread
 gets no new credits until its headroom is positive again.
 
+Quota hold (release 1.1). The QUOTA_HOLD bit of CONTROL lets firmware run its
+own quota policy from STALLS and PEAK. While QUOTA_HOLD is 1 the quota unit
+counts, and copies STALLS and PEAK at the end of every interval, as before, but
+moves nothing, and the quotas change only by ring writes. The move at the end
+of cycle L+1 is held if QUOTA_HOLD is 1 in cycle L+1. A CONTROL write that the
+core performs in cycle L therefore holds or releases that move, and one
+performed in L+1 acts from the next interval on. When QUOTA_HOLD is 0 again,
+the next move follows the rule above with the STALLS and PEAK of the interval
+just ended. A QUOTA write in cycle L+1 takes effect whatever the value of
+QUOTA_HOLD, and with QUOTA_HOLD at 0 it still cancels the move of that
+interval. With INTERVAL at 0 nothing is counted and nothing moves, whatever the
+value of QUOTA_HOLD.
+
 Registers
 ---------
 
 Registers are reached over the ring. Each is zero-extended to 32 bits when read.
 
-======== ================== ==== ============ ====================================
+======== ================== ==== ============ ==============================================
 Address  Name               Bits Reset        Access
-======== ================== ==== ============ ====================================
+======== ================== ==== ============ ==============================================
 0x00-03  QUOTA0 to QUOTA3   7    ENTRIES/4    read, write; moved by the quota unit
 0x04     INTERVAL           16   512          read, write; a write restarts the interval
 0x05     THRESHOLD          6    0x20         read, write; drives the sensor
 0x06     THROTTLE_CYCLES    16   0            read, write; counts throttled cycles
+0x07     CONTROL            1    0            read, write; holds quota moves (release 1.1)
 0x08-0B  STALLS0 to STALLS3 16   0            read only; stalls of the last interval
 0x0C-0F  PEAK0 to PEAK3     7    0            read only; peak occupancy of the last interval
 0x10-13  OCCUPANCY0 to 3    7    0            read only; occupancy now
-======== ================== ==== ============ ====================================
+======== ================== ==== ============ ==============================================
 
 A write stores the low bits of the data and ignores the rest. THROTTLE_CYCLES
 adds one in every cycle in which the registered alarm is 1, and stays at 0xFFFF
 once there. A ring write of THROTTLE_CYCLES in the same cycle as an increment
 wins, so the written value is kept. A read returns the value at the start of
 the cycle in which the core performs the access. A write to a read-only
-register, and any access to another address, is not carried out and is not
-acknowledged.
+register, and any access to an address above 0x13, is not carried out and is
+not acknowledged.
+
+Release 1.1 adds CONTROL at 0x07, an address that release 1.0 left unmapped
+and refused. Its bits are:
+
+===== ============ ============================================================
+Bit   Field        Meaning
+===== ============ ============================================================
+0     QUOTA_HOLD   1 holds the quota unit's moves (see Quota unit)
+31:1  (none)       read as 0, ignored on write
+===== ============ ============================================================
 
 Register ring
 -------------
@@ -424,7 +448,10 @@ value. All other bytes leave as they came.
 
 Access. For a packet addressed to this node, the access is carried out if the
 address names a register that allows it and the core domain is out of reset.
-An access that is not carried out raises no request.
+An access that is not carried out raises no request. From release 1.1 a read
+or write of 0x07 (CONTROL) raises its request and is carried out and
+acknowledged under the same rules as one of QUOTA. Release 1.0 raised no
+request for 0x07 and left the packet unacknowledged.
 A read is requested when the address byte is in, and a write when the last
 data byte is in. The request crosses to ``clk`` as a four-phase handshake: the
 ring side raises its request, the core side performs the access and raises its
@@ -495,6 +522,12 @@ cycle out of reset.
 
 An access that meets either reset boundary has a free outcome: it is either
 carried out and acknowledged, or neither.
+
+Release 1.1 gives CONTROL the reset behaviour of a QUOTA register. A core
+reset clears QUOTA_HOLD, so the quota unit moves entries again from the first
+interval after the reset, and a ring reset leaves CONTROL as it was. A CONTROL
+access that a core reset meets in mid-access, and one in the first cycle after
+either reset ends, has the outcome that a QUOTA access would have in its place.
 
 Test
 ----
