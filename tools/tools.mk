@@ -257,3 +257,41 @@ $(VIEWS_DIR)/torun_iq_%.lib: $(VIEWS_LOGS)/model.sdc $(VIEWS_LOGS)/%.libs $(VIEW
 	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/$*.libs VIEWS_CORNER=$* VIEWS_CONSTRAINTS=$(abspath $<) \
 	VIEWS_LIB=$(abspath $@) $(VIEWS_RUN) flow/timing_model.tcl \
 	  > $(VIEWS_LOGS)/model_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$*.log; exit 1; }
+
+# functional ECO of release 1.1 on the routed database of release 1.0, in a flow variant of its
+# own, so that release 1.0 stays as it is. The timing ECO stage then runs on its database.
+ECO1_VARIANT := eco1
+ECO1_RESULTS := $(FLOW_BUILD)/results/asap7/torun_iq/$(ECO1_VARIANT)
+ECO1_LOGS := $(FLOW_BUILD)/logs/asap7/torun_iq/$(ECO1_VARIANT)
+
+$(ECO1_RESULTS)/eco1_points.tcl: $(ECO_RESULTS)/6_final.v scripts/eco1_points.py
+	@mkdir -p $(@D)
+	python3 scripts/eco1_points.py $< $@.new > $(@D)/eco1_points.log 2>&1 || { cat $(@D)/eco1_points.log; exit 1; }
+	cat $(@D)/eco1_points.log
+	mv $@.new $@
+
+$(ECO1_RESULTS)/6_0_eco1.odb: $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_points.tcl flow/eco1.tcl
+	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) ECO1_INPUT_ODB=$(abspath $<) \
+	  ECO1_POINTS=$(abspath $(ECO1_RESULTS)/eco1_points.tcl) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 run > /dev/null \
+	  || { tail -30 $(ECO1_LOGS)/6_0_eco1.log; exit 1; }
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_0_eco1.odb flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) ECO_INPUT_ODB=$(abspath $<) \
+	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > /dev/null \
+	  || { tail -30 $(ECO1_LOGS)/6_0_eco.log; exit 1; }
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
+
+$(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/6_1_fill.odb flow/final.tcl flow/report_final.tcl flow/summary.tcl
+	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-gds
+
+.PHONY: flow-eco1 flow-eco1-gds
+flow-eco1: flow-eco
+	$(MAKE) --no-print-directory $(ECO1_RESULTS)/6_final.def
+
+flow-eco1-gds: flow-eco1
+	$(MAKE) --no-print-directory $(ECO1_RESULTS)/6_final.gds
