@@ -10,7 +10,7 @@ SENSOR_LEF ?= views/droop_sensor.lef
 SENSOR_LIB ?= views/droop_sensor_ss.lib
 SENSOR_FAST_LIB ?= views/droop_sensor_ff.lib
 
-.PHONY: all synth floorplan place cts route final eco gds picture picture-routed ci-flow equiv clean-flow FORCE
+.PHONY: all synth floorplan place cts route final eco gds eco1-gds picture picture-routed ci-flow equiv clean-flow FORCE
 
 all: place
 
@@ -32,6 +32,9 @@ final: flow-final
 eco: flow-eco
 
 gds: flow-eco-gds
+
+# release 1.1: the functional ECO on the database of release 1.0, to GDS
+eco1-gds: eco1-synth flow-eco1-gds
 
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -88,3 +91,25 @@ check-views: views
 	VIEWS_DIR=$(abspath $(VIEWS_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -threads 4 -exit -no_init scripts/check_views.tcl > $(VIEWS_LOGS)/check.log 2>&1; \
 	  status=$$?; grep '^PASS\|^FAIL\|^Error' $(VIEWS_LOGS)/check.log; exit $$status
+
+# release 1.1: the RTL, model and bench of release 1.0 with the patches of eco/ applied to a
+# copy, and that copy synthesized with the release's script and settings. Files of the copy
+# keep their dates unless their content changes.
+ECO1_BUILD := $(BUILD)/eco1
+ECO1_SOURCE := $(ECO1_BUILD)/source
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL_FILES := $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
+
+.PHONY: eco1-source eco1-synth
+eco1-source:
+	rm -rf $(ECO1_BUILD)/source.new
+	mkdir -p $(ECO1_BUILD)/source.new $(ECO1_SOURCE)
+	cp -r rtl tb $(ECO1_BUILD)/source.new/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_BUILD)/source.new < $$patch || exit 1; \
+	done
+	rsync -rc --delete $(ECO1_BUILD)/source.new/ $(ECO1_SOURCE)/
+	rm -rf $(ECO1_BUILD)/source.new
+
+eco1-synth: eco1-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_BUILD)/synth RTL_FILES="$(ECO1_RTL_FILES)"

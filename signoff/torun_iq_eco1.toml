@@ -1,0 +1,31 @@
+include = ["signoff/torun_iq.limits.toml", "signoff/torun_iq.common.toml"]
+name = "torun_iq_eco1"
+design = "eco/design.json"
+
+# another layout folder: signoff run ... -D flow=build/flow_NAME
+[vars]
+flow = "build/flow"
+
+# the synthesized patched copy is the reference of the ECO netlist
+[files]
+synth = "build/eco1/synth/torun_iq.v"
+def = "$flow/results/asap7/torun_iq/eco1/6_final.def"
+gds = "$flow/results/asap7/torun_iq/eco1/6_final.gds"
+
+# release 1.0 as the flow rebuilds it
+[frozen]
+start = "$flow/results/asap7/torun_iq/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.quota_hold$_SDFFE_PP0P_"]
+reason = "the CONTROL flop is the one new sink of the clk tree, on the ungated leaf that clocks INTERVAL[4]"
+
+# no cell of release 1.0 moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"
