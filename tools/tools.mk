@@ -161,6 +161,11 @@ ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_BUILD)/results/asap7/torun_iq/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/torun_iq/$(ECO_VARIANT)
 
+# the functional ECO of release 1.1, further down
+ECO1_VARIANT := eco1
+ECO1_RESULTS := $(FLOW_BUILD)/results/asap7/torun_iq/$(ECO1_VARIANT)
+ECO1_LOGS := $(FLOW_BUILD)/logs/asap7/torun_iq/$(ECO1_VARIANT)
+
 # laypnr's setup repair also moves cells along late paths and places a crowded die again, and
 # its hold repair pads ends that meet the margin against coupling. A routed database gets none
 # of these, so that an ECO with nothing to mend changes nothing.
@@ -187,13 +192,15 @@ flow-eco: flow-final
 flow-eco-gds: flow-eco
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-# hand-off views, written from the routed database after the ECO. VIEWS_INPUT may name a
-# finished results folder instead, which is then read as it is.
-VIEWS_INPUT ?= $(ECO_RESULTS)
+# hand-off views of release 1.1, written from the routed database of the functional ECO.
+# VIEWS_INPUT=$(ECO_RESULTS) gives those of release 1.0, and any other finished results
+# folder is read as it is.
+VIEWS_INPUT ?= $(ECO1_RESULTS)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_THREADS := 4
-VIEWS_LAYOUT = $(if $(filter $(abspath $(ECO_RESULTS)),$(abspath $(VIEWS_INPUT))),flow-eco-gds)
+VIEWS_LAYOUT = $(if $(filter $(abspath $(ECO_RESULTS)),$(abspath $(VIEWS_INPUT))),flow-eco-gds) \
+	$(if $(filter $(abspath $(ECO1_RESULTS)),$(abspath $(VIEWS_INPUT))),flow-eco1-gds)
 VIEWS = $(addprefix $(VIEWS_DIR)/,torun_iq.gds torun_iq.v torun_iq.spef torun_iq.lef \
 	torun_iq_ss.lib torun_iq_tt.lib torun_iq_ff.lib torun_iq_func.sdc torun_iq_shift.sdc \
 	droop_sensor.lef droop_sensor_ss.lib droop_sensor_tt.lib droop_sensor_ff.lib droop_sensor.sv)
@@ -260,10 +267,6 @@ $(VIEWS_DIR)/torun_iq_%.lib: $(VIEWS_LOGS)/model.sdc $(VIEWS_LOGS)/%.libs $(VIEW
 
 # functional ECO of release 1.1 on the routed database of release 1.0, in a flow variant of its
 # own, so that release 1.0 stays as it is. The timing ECO stage then runs on its database.
-ECO1_VARIANT := eco1
-ECO1_RESULTS := $(FLOW_BUILD)/results/asap7/torun_iq/$(ECO1_VARIANT)
-ECO1_LOGS := $(FLOW_BUILD)/logs/asap7/torun_iq/$(ECO1_VARIANT)
-
 $(ECO1_RESULTS)/eco1_points.tcl: $(ECO_RESULTS)/6_final.v scripts/eco1_points.py
 	@mkdir -p $(@D)
 	python3 scripts/eco1_points.py $< $@.new > $(@D)/eco1_points.log 2>&1 || { cat $(@D)/eco1_points.log; exit 1; }
