@@ -70,12 +70,17 @@ ci:
 SIM_NETLIST ?= $(FLOW_RESULTS)/3_place.v
 SCAN_BUILD := $(BUILD)/scan
 
+# chains are held to the lengths and polarities that the integration notes give for the release
+SCAN_RELEASE ?= 1.0
+SCAN_WORK ?= $(SCAN_BUILD)/shift
+RESET_WORK ?= $(SCAN_BUILD)/reset
+
 .PHONY: scan-shift reset-sim
 scan-shift:
-	scripts/scan_shift.sh $(SIM_NETLIST) $(SCAN_BUILD)/shift
+	scripts/scan_shift.sh $(SIM_NETLIST) $(SCAN_WORK) $(SCAN_RELEASE)
 
 reset-sim:
-	scripts/reset_sim.sh $(SIM_NETLIST) $(SCAN_BUILD)/reset
+	scripts/reset_sim.sh $(SIM_NETLIST) $(RESET_WORK)
 
 # the layout from this checkout to GDS, the whole sign-off run and the project's own checks
 .PHONY: signoff

@@ -232,27 +232,41 @@ since power-up.
 Scan
 ----
 
-======= ============ ======= ===================================
-Chain   Clock        Flops   Ports
-======= ============ ======= ===================================
-0 to 7  ``clk``      682     ``scan_in[0:7]``, ``scan_out[0:7]``
-8       ``ring_clk`` 178     ``scan_in[8]``, ``scan_out[8]``
-======= ============ ======= ===================================
+The block has nine scan chains. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]`` on one clock. Release 1.1 adds the CONTROL flop to chain 3
+and leaves the other chains as they were, so a tester program must use the
+lengths of the release that it tests.
 
-The chains use the kit's SDFH scan flops, whose only output is inverted. With
-the buffers and inverters between them, every chain of the final netlist is
-non-inverting from ``scan_in`` to ``scan_out``, as traced by
-``scripts/scan_chains.py`` and shifted end to end in the simulator (make
-signoff, e17d88d). No chain mixes the two clocks, and no chain ends on a
-synchronizer's first stage.
+======= ============ ============ ============ ============= ===================================
+Chain   Clock        Flops in 1.0 Flops in 1.1 Polarity      Ports
+======= ============ ============ ============ ============= ===================================
+0 to 2  ``clk``      682          682          non-inverting ``scan_in[0:2]``, ``scan_out[0:2]``
+3       ``clk``      682          683          non-inverting ``scan_in[3]``, ``scan_out[3]``
+4 to 7  ``clk``      682          682          non-inverting ``scan_in[4:7]``, ``scan_out[4:7]``
+8       ``ring_clk`` 178          178          non-inverting ``scan_in[8]``, ``scan_out[8]``
+======= ============ ============ ============ ============= ===================================
+
+The chains use the kit's SDFH scan flops, whose only output is inverted.
+Inverters between the flops keep every chain non-inverting, so a chain
+shifts out what was shifted in, delayed by as many cycles as it has flops.
+The CONTROL flop is an SDFH as well and is followed in chain 3 by one more
+inverter. It is clocked from an ungated ``clk`` leaf. No chain mixes the two
+clocks, and no chain ends on a synchronizer's first stage.
+
+The scan shift check (``scripts/scan_shift.sh``) reads this table for the
+release that it is given. It traces every chain of the netlist and fails
+where the length, polarity or clock differs from the table, and then
+shifts a random pattern through every chain in the simulator with the
+lengths and polarities of the table. The release 1.0 figures were traced
+and shifted end to end on the final netlist (make signoff, e17d88d).
 
 ``scan_en`` at 1 selects the scan input of every flop and opens every clock
 gate. It is a static input with its own buffer tree inside the block, and
 must be 0 in functional operation. The signed-off shift mode runs both
 clocks at 10 ns (100 MHz), with ``scan_in`` driven and ``scan_out``
 strobed at mid-cycle. A tester shifts chains 0 to 7 with ``clk`` and chain 8
-with ``ring_clk``, 682 shift cycles for a full load of the longest chain.
-Capture at speed is not a signed-off mode.
+with ``ring_clk``. A full load takes 682 shift cycles in release 1.0 and 683
+in release 1.1. Capture at speed is not a signed-off mode.
 
 Power
 -----

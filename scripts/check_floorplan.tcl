@@ -1,4 +1,4 @@
-# [DEF=placed.def] [FLOORPLAN_DEF=floorplan.def] openroad -exit -no_init scripts/check_floorplan.tcl
+# [DEF=placed.def] [FLOORPLAN_DEF=floorplan.def] [RELEASE=1.0] openroad -exit -no_init scripts/check_floorplan.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
@@ -7,6 +7,7 @@ set sensor_lef [expr {[info exists ::env(SENSOR_LEF)] ? $::env(SENSOR_LEF) : "$r
 set results build/flow/results/asap7/torun_iq/base
 set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$results/3_place.def"}]
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$results/2_floorplan.def"}]
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.0"}]
 
 # targets
 set utilization_target 48.0
@@ -24,6 +25,10 @@ set edges {
     west {{ring_* scan_*} {M4 M6}}
 }
 set chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk}
+# the core-domain registers, the CONTROL flop of release 1.1 among them, take clk with no clock gate
+set ungated_registers {u_regs.* clk}
+set control_flop u_regs.quota_hold*
+set control_flops {1.0 0 1.1 1}
 
 set failures 0
 set items 0
@@ -142,8 +147,12 @@ proc utilization {block} {
     expr {100.0 * $area / ([$core dx] * double([$core dy]))}
 }
 
-# clock tracing through buffers, inverters and clock gates
-proc clock_root {iterm} {
+# clock tracing through buffers, inverters and clock gates, counting the gates passed
+proc clock_root {iterm {gates_name ""}} {
+    if {$gates_name ne ""} {
+        upvar 1 $gates_name gates
+        set gates 0
+    }
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} { return "none" }
@@ -157,6 +166,7 @@ proc clock_root {iterm} {
             set iterm [$inst findITerm A]
         } elseif {[regexp {^ICG} $name]} {
             set iterm [$inst findITerm CLK]
+            incr gates
         } else {
             return "[$inst getName] ($name)"
         }
@@ -240,6 +250,25 @@ proc check_chains {block} {
     }
     set off [lmap inst $flops { expr {[dict exists $on_chain [$inst getName]] ? [continue] : [$inst getName]} }]
     item "chain coverage" [expr {![llength $off]}] "[dict size $on_chain] of [llength $flops] scan flops on a chain[expr {[llength $off] ? ", off: [some $off 3]" : ""}]"
+}
+
+proc check_register_clocks {block} {
+    lassign $::ungated_registers pattern wanted
+    set count 0
+    set control {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![scan_flop $inst] || ![string match $pattern [$inst getName]]} continue
+        incr count
+        if {[string match $::control_flop [$inst getName]]} { lappend control [$inst getName] }
+        set root [clock_root [$inst findITerm CLK] gates]
+        if {$root ne $wanted || $gates} { lappend faults "[$inst getName] ($root, [expr {$gates ? "$gates clock gates" : "ungated"}])" }
+    }
+    if {![dict exists $::control_flops $::release]} { error "no release $::release, only [join [dict keys $::control_flops] " and "]" }
+    set expected [dict get $::control_flops $::release]
+    set text "$count flops of $pattern on $wanted with no clock gate, with [llength $control] CONTROL flops[expr {[llength $control] ? " ([some $control 3])" : ""}] where release $::release has $expected"
+    if {[llength $faults]} { set text "[llength $faults] of $count flops of $pattern not on $wanted alone: [some $faults 3]" }
+    item "register clocks" [expr {$count && ![llength $faults] && [llength $control] == $expected}] $text
 }
 
 proc check {} {
@@ -388,6 +417,7 @@ proc check {} {
     item "routing layers" [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults "; "] : "signals on M1 to $::top_signal_layer: [join $found ", "]"}]
 
     check_chains $block
+    check_register_clocks $block
 }
 
 if {[catch check message]} {

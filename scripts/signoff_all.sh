@@ -23,23 +23,42 @@ step() {
   echo "$result $name ($(( $(date +%s) - start )) s)"
 }
 
-final_results=build/flow/results/asap7/torun_iq/eco
-final_netlist=$final_results/6_final.v
+release10=build/flow/results/asap7/torun_iq/eco
+release11=build/flow/results/asap7/torun_iq/eco1
+reports11=build/flow/reports/asap7/torun_iq/eco1
 
-# layout from a clean build, then the sign-off command and the project's own checks
+# release 1.0 from a clean build, then the functional ECO of release 1.1 on its database
 step layout make gds
+step layout_eco1 make eco1-gds
+
+# the sign-off command on both configurations. It exits 0 while items stay open in the
+# pending list, so only its verdict signs off.
 step signoff signoff run signoff/torun_iq.toml -j 8 --record
 grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" "$log_dir/signoff.log"
-# the command exits 0 while items stay open in signoff/pending: only its verdict signs off
-step signoff_verdict grep -q "^SIGNOFF PASS" "$log_dir/signoff.log"
+step signoff_verdict grep -q "^SIGNOFF PASS torun_iq:" "$log_dir/signoff.log"
+step signoff_eco1 signoff run signoff/torun_iq_eco1.toml -j 8 --record
+grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" "$log_dir/signoff_eco1.log"
+step signoff_eco1_verdict grep -q "^SIGNOFF PASS torun_iq_eco1:" "$log_dir/signoff_eco1.log"
+
+# own checks of release 1.0
 step sensor_views python3 scripts/check_sensor_views.py
-step floorplan openroad -exit -no_init scripts/check_floorplan.tcl
+step floorplan env DEF=$release10/6_final.def RELEASE=1.0 openroad -exit -no_init scripts/check_floorplan.tcl
 step clock_report openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 step vt_mix openroad -exit -no_init scripts/check_vt_mix.tcl
-step vt_mix_final env DEF=$final_results/6_final.def openroad -exit -no_init scripts/check_vt_mix.tcl
-step scan_shift make scan-shift SIM_NETLIST="$final_netlist"
-step reset_sim make reset-sim SIM_NETLIST="$final_netlist"
+step vt_mix_final env DEF=$release10/6_final.def openroad -exit -no_init scripts/check_vt_mix.tcl
+step scan_shift make scan-shift SIM_NETLIST=$release10/6_final.v SCAN_RELEASE=1.0
+step reset_sim make reset-sim SIM_NETLIST=$release10/6_final.v
 step bench_sizes make bench-sizes
+
+# own checks of release 1.1
+step floorplan_eco1 env DEF=$release11/6_final.def RELEASE=1.1 openroad -exit -no_init scripts/check_floorplan.tcl
+step clock_report_eco1 env DB=$release11/6_final.def SDC=$release11/6_final.sdc SPEF=$release11/6_final.spef \
+  REPORT=$reports11/6_clock_report.rpt openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+step vt_mix_eco1 env DEF=$release11/6_final.def openroad -exit -no_init scripts/check_vt_mix.tcl
+step scan_shift_eco1 make scan-shift SIM_NETLIST=$release11/6_final.v SCAN_RELEASE=1.1 SCAN_WORK=build/scan/shift_eco1
+step reset_sim_eco1 make reset-sim SIM_NETLIST=$release11/6_final.v RESET_WORK=build/scan/reset_eco1
+
+# hand-off views of release 1.1
 step views make views
 step check_views make check-views
 step liberty_budget python3 scripts/liberty_budget.py

@@ -106,6 +106,13 @@ switch $case {
         $clock disconnect
         $clock connect [[$block findBTerm ring_clk] getNet]
     }
+    register_gated {
+        set flops [lmap inst [$block getInsts] { expr {[string match u_regs.* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+        if {![llength $flops]} { error "no scan flop of u_regs" }
+        set clock [[lindex $flops 0] findITerm CLK]
+        $clock disconnect
+        $clock connect [[[first ICG*] findITerm GCLK] getNet]
+    }
     slvt_heavy {
         set cells [logic]
         foreach inst [lrange $cells 0 [expr {[llength $cells] * 2 / 5}]] {

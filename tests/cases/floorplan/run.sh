@@ -1,10 +1,10 @@
 #!/bin/bash
-# DEF=placed.def FLOORPLAN_DEF=floorplan.def tests/cases/floorplan/run.sh
+# [DEF=placed.def] [FLOORPLAN_DEF=floorplan.def] [OUT=folder] tests/cases/floorplan/run.sh
 # each item must pass on the layout and fail on a copy that carries its fault.
 set -u
 def=${DEF:-build/flow/results/asap7/torun_iq/base/3_place.def}
 floorplan=${FLOORPLAN_DEF:-build/flow/results/asap7/torun_iq/base/2_floorplan.def}
-out=build/checks/cases
+out=${OUT:-build/checks/cases}
 mkdir -p $out
 
 cases=(
@@ -20,6 +20,7 @@ cases=(
     "top_layer_m8|routing layers|check_floorplan"
     "chain_cut|chain coverage|check_floorplan"
     "chain_mixed|chain 0|check_floorplan"
+    "register_gated|register clocks|check_floorplan"
     "slvt_heavy|vt mix|check_vt_mix"
 )
 

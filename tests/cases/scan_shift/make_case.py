@@ -1,40 +1,96 @@
 #!/usr/bin/env python3
-# make_case.py CASE NETLIST OUT: a copy of the netlist with one scan fault
+# make_case.py CASE SOURCE OUT: a copy of the netlist, or of the integration notes, with one fault
+import os
 import re
 import sys
 
-case, netlist_path, out_path = sys.argv[1:4]
-text = open(netlist_path).read()
-flop = re.compile(r"^ SDF[HL]x\w+ (\\\S+|\S+) +\((.*?)\);", re.M | re.S)
-flops = list(flop.finditer(text))
-if len(flops) < 3000:
-    sys.exit(f"only {len(flops)} scan flops in {netlist_path}")
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../../scripts"))
+from scan_chains import Netlist
 
-
-def pin_span(match, pin):
-    found = re.search(r"\." + pin + r"\(([^()]*)\)", match.group(2))
-    if not found:
-        sys.exit(f"{match.group(1)} has no {pin} pin")
-    return match.start(2) + found.start(1), match.start(2) + found.end(1)
-
-
-# flops picked by their place in the file, far apart
+case, source_path, out_path = sys.argv[1:4]
+text = open(source_path).read()
 edits = []
-if case == "si_cut":
-    touched = [flops[1000]]
-    edits.append((*pin_span(flops[1000], "SI"), ""))
-elif case == "si_swap":
-    touched = [flops[1000], flops[3000]]
-    first = pin_span(flops[1000], "SI")
-    second = pin_span(flops[3000], "SI")
-    edits.append((*first, text[second[0]:second[1]]))
-    edits.append((*second, text[first[0]:first[1]]))
-elif case == "se_low":
-    touched = [flops[2000]]
-    edits.append((*pin_span(flops[2000], "SE"), "1'b0"))
+
+
+def replace_once(pattern, replacement):
+    found = list(re.finditer(pattern, text, re.M))
+    if len(found) != 1:
+        sys.exit(f"{len(found)} matches of {pattern} in {source_path}")
+    edits.append((*found[0].span(1), replacement))
+
+
+# the notes' Scan table stated wrongly
+if case == "notes_wrong":
+    replace_once(r"^8 +``ring_clk`` +(178) ", "177")
+    names = ["chain 8 stated as 177 flops in release 1.0"]
+elif case == "notes_unparsed":
+    replace_once(r"^Chain +Clock +(Flops in 1\.0)", "Flops       ")
+    names = ["the release 1.0 column headed Flops"]
+elif case in ("si_cut", "si_swap", "se_low", "chain_ring_clock", "chain_inverted", "chain_long"):
+    flop = re.compile(r"^ SDF[HL]x\w+ (\\\S+|\S+) +\((.*?)\);", re.M | re.S)
+    flops = list(flop.finditer(text))
+    if len(flops) < 3000:
+        sys.exit(f"only {len(flops)} scan flops in {source_path}")
+    by_name = {match.group(1): match for match in flops}
+
+    def pin_span(match, pin):
+        found = re.search(r"\." + pin + r"\(([^()]*)\)", match.group(2))
+        if not found:
+            sys.exit(f"{match.group(1)} has no {pin} pin")
+        return match.start(2) + found.start(1), match.start(2) + found.end(1)
+
+    def pin_net(match, pin):
+        start, end = pin_span(match, pin)
+        return text[start:end]
+
+    # a flop of chain 3, the chain that release 1.1 lengthens: the first of the core registers, else the middle one
+    def chain_3_flop():
+        chain = Netlist(source_path).trace()[0][3]
+        if chain["error"]:
+            sys.exit(f"chain 3 of {source_path}: {chain['error']}")
+        registers = [name for name in chain["flops"] if name.startswith("\\u_regs.")]
+        return by_name[registers[0] if registers else chain["flops"][len(chain["flops"]) // 2]]
+
+    # flops picked by their place in the file, far apart
+    if case == "si_cut":
+        touched = [flops[1000]]
+        edits.append((*pin_span(flops[1000], "SI"), ""))
+    elif case == "si_swap":
+        touched = [flops[1000], flops[3000]]
+        first = pin_span(flops[1000], "SI")
+        second = pin_span(flops[3000], "SI")
+        edits.append((*first, text[second[0]:second[1]]))
+        edits.append((*second, text[first[0]:first[1]]))
+    elif case == "se_low":
+        touched = [flops[2000]]
+        edits.append((*pin_span(flops[2000], "SE"), "1'b0"))
+    elif case == "chain_ring_clock":
+        target = chain_3_flop()
+        touched = [target]
+        edits.append((*pin_span(target, "CLK"), "ring_clk"))
+    elif case == "chain_inverted":
+        target = chain_3_flop()
+        touched = [target]
+        edits.append((*pin_span(target, "SI"), "scan_case_si"))
+        cells = f" INVx1_ASAP7_75t_R scan_case_inverter (.A({pin_net(target, 'SI')}),\n    .Y(scan_case_si));\n"
+        wires = " wire scan_case_si;\n"
+    else:
+        # one SDFH flop and one inverter, as the CONTROL flop of release 1.1 is stitched
+        target = chain_3_flop()
+        leaf = by_name.get("\\u_regs.interval[0]$_SDFFE_PP0P_", target)
+        touched = [target]
+        edits.append((*pin_span(target, "SI"), "scan_case_si"))
+        cells = (f" SDFHx1_ASAP7_75t_R \\u_regs.quota_hold$_SDFFE_PP0P_  (.CLK({pin_net(leaf, 'CLK')}),\n"
+                 f"    .QN(scan_case_q),\n    .D(1'b0),\n    .SE({pin_net(target, 'SE')}),\n"
+                 f"    .SI({pin_net(target, 'SI')}));\n"
+                 f" INVx1_ASAP7_75t_R scan_case_inverter (.A(scan_case_q),\n    .Y(scan_case_si));\n")
+        wires = " wire scan_case_q;\n wire scan_case_si;\n"
+    if case in ("chain_inverted", "chain_long"):
+        edits.append((text.index("\n wire ") + 1,) * 2 + (wires,))
+        edits.append((text.rindex("endmodule"),) * 2 + (cells,))
+    names = [match.group(1) for match in touched]
 else:
     sys.exit(f"unknown case {case}")
-names = [match.group(1) for match in touched]
 
 for start, end, replacement in sorted(edits, reverse=True):
     text = text[:start] + replacement + text[end:]

@@ -1,33 +1,76 @@
 #!/bin/bash
-# tests/cases/scan_shift/run.sh [NETLIST]
-# the scan shift check must pass on the netlist and fail on each faulty copy
+# [OUT=folder] tests/cases/scan_shift/run.sh [NETLIST of release 1.0]
+# the scan shift check must pass on the netlist and fail on each faulty copy of it or of the notes
 set -u
 cd "$(dirname "$0")/../../.."
 netlist=${1:-build/flow/results/asap7/torun_iq/base/3_place.v}
-out=build/scan/cases
-mkdir -p $out
+notes=doc/integration.rst
+out=${OUT:-build/scan/cases}
+mkdir -p "$out"
 
 failed=0
-if ! scripts/scan_shift.sh "$netlist" $out/base > $out/base.log 2>&1; then
-  echo "FAIL base: the check does not pass on $netlist, so no fault shows anything"
-  tail -3 $out/base.log
+if ! scripts/scan_shift.sh "$netlist" "$out/base" 1.0 > "$out/base.log" 2>&1; then
+  echo "FAIL base: the check does not pass on $netlist as release 1.0, so no fault shows anything"
+  tail -3 "$out/base.log"
   exit 1
 fi
-echo "PASS base: $(tail -1 $out/base.log)"
+echo "PASS base: $(tail -1 "$out/base.log")"
 
-for name in si_cut si_swap se_low; do
-  if ! python3 tests/cases/scan_shift/make_case.py $name "$netlist" $out/$name.v > $out/$name.make.log 2>&1; then
+# case, faulty source, the one trace item that must fail ("-" where the simulation alone fails)
+cases=(
+  "si_cut|netlist|"
+  "si_swap|netlist|"
+  "se_low|netlist|-"
+  "chain_ring_clock|netlist|chain 3 clock"
+  "chain_inverted|netlist|chain 3 polarity"
+  "chain_long|netlist|chain 3 length"
+  "notes_wrong|notes|chain 8 length"
+  "notes_unparsed|notes|notes"
+)
+for entry in "${cases[@]}"; do
+  IFS='|' read -r name source item <<< "$entry"
+  settings=()
+  target=$netlist
+  if [ "$source" = notes ]; then
+    made=$out/$name.rst
+    settings+=("SCAN_NOTES=$made")
+    python3 tests/cases/scan_shift/make_case.py "$name" "$notes" "$made" > "$out/$name.make.log" 2>&1
+  else
+    made=$out/$name.v
+    target=$made
+    python3 tests/cases/scan_shift/make_case.py "$name" "$netlist" "$made" > "$out/$name.make.log" 2>&1
+  fi
+  if [ $? -ne 0 ]; then
     echo "FAIL $name: the faulty copy was not made, see $out/$name.make.log"
     failed=1
     continue
   fi
-  scripts/scan_shift.sh $out/$name.v $out/$name > $out/$name.log 2>&1
+  env "${settings[@]}" scripts/scan_shift.sh "$target" "$out/$name" 1.0 > "$out/$name.log" 2>&1
   status=$?
-  if [ $status -eq 0 ] || ! grep -q "^FAIL scan shift" $out/$name.log; then
+  items=$(grep -E "^FAIL " "$out/$name.log" | grep -v "^FAIL scan shift" \
+    | sed -E 's/^FAIL (notes|chain coverage|chain [0-9]+ (trace|length|polarity|clock)) .*/\1/' | paste -sd, -)
+  if [ $status -eq 0 ] || ! grep -q "^FAIL scan shift" "$out/$name.log"; then
     echo "FAIL $name: the fault was not caught (exit $status)"
     failed=1
+  elif [ "$item" = - ] && [ -n "$items" ]; then
+    echo "FAIL $name: expected the simulation alone to fail, the trace failed $items"
+    failed=1
+  elif [ -n "$item" ] && [ "$item" != - ] && [ "$items" != "$item" ]; then
+    echo "FAIL $name: expected the trace to fail $item alone, it failed ${items:-nothing}"
+    failed=1
   else
-    echo "PASS $name: $(grep -E "FAIL|error" $out/$name.log | head -3 | tr '\n' ' ')"
+    echo "PASS $name (1.0): $(grep -E "^FAIL|error" "$out/$name.log" | head -3 | tr '\n' ' ')"
   fi
 done
+
+# the chain lengthened as release 1.1 lengthens it is what the notes state for that release
+if [ -f "$out/chain_long.v" ]; then
+  if scripts/scan_shift.sh "$out/chain_long.v" "$out/chain_long_1.1" 1.1 > "$out/chain_long_1.1.log" 2>&1; then
+    echo "PASS chain_long (1.1): $(tail -1 "$out/chain_long_1.1.log")"
+  else
+    echo "FAIL chain_long (1.1): the check does not pass a chain 3 of 683 flops as release 1.1"
+    grep "^FAIL" "$out/chain_long_1.1.log" | head -3
+    failed=1
+  fi
+fi
 exit $failed
