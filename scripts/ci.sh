@@ -27,6 +27,8 @@ step() {
 placed_def=build/flow/results/asap7/torun_iq/base/3_place.def
 
 step signoff_function signoff run signoff/torun_iq.toml --only lock,design,bench,coverage,mutants
+step eco1_source make eco1-source
+step signoff_eco1_function signoff run signoff/torun_iq_eco1.toml --only lock,design,bench
 step sensor_views python3 scripts/check_sensor_views.py
 step sensor_views_faults sh tests/cases/sensor_views/run.sh
 step flow make ci-flow
