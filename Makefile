@@ -47,8 +47,11 @@ picture: $(FLOW_RESULTS)/3_place.def
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
+# the routed layout of release 1.1, or the one that ROUTED_DEF names
+ROUTED_DEF ?= $(FLOW_BUILD)/results/asap7/torun_iq/eco1/6_final.def
+
 picture-routed:
-	PICTURE_DEF=$(FLOW_BUILD)/results/asap7/torun_iq/eco/6_final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
+	PICTURE_DEF=$(ROUTED_DEF) PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  PICTURE_PNG=$(abspath $(FLOW_BUILD))/torun_iq_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
