@@ -273,10 +273,13 @@ $(ECO1_RESULTS)/eco1_points.tcl: $(ECO_RESULTS)/6_final.v scripts/eco1_points.py
 	cat $(@D)/eco1_points.log
 	mv $@.new $@
 
-$(ECO1_RESULTS)/6_0_eco1.odb: $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_points.tcl flow/eco1.tcl
+# a damaged copy of the script runs as a variant of its own (tests/cases/eco1)
+ECO1_SCRIPT ?= flow/eco1.tcl
+
+$(ECO1_RESULTS)/6_0_eco1.odb: $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_points.tcl $(ECO1_SCRIPT)
 	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) ECO1_INPUT_ODB=$(abspath $<) \
 	  ECO1_POINTS=$(abspath $(ECO1_RESULTS)/eco1_points.tcl) \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 run > /dev/null \
+	  RUN_SCRIPT=$(abspath $(ECO1_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco1 run > /dev/null \
 	  || { tail -30 $(ECO1_LOGS)/6_0_eco1.log; exit 1; }
 
 $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_0_eco1.odb flow/eco.tcl
