@@ -359,6 +359,10 @@ foreach net [$block getNets] {
   }
 }
 
+if {$route_faults != 0 || [llength $unrouted] > 0} {
+  error "eco1: the route has $route_faults violations and [llength $unrouted] unrouted nets, see $drc_report"
+}
+
 # extracted timing
 set spef $::env(OBJECTS_DIR)/6_0_eco1.spef
 define_process_corner -ext_model_index 0 X
@@ -393,10 +397,6 @@ puts $file [format "setup WNS slow %.2f ps, hold WNS fast %.2f ps, slow %.2f ps"
 puts $file "time [expr {[clock seconds] - $started}] s"
 close $file
 puts [exec cat $::env(REPORTS_DIR)/6_0_eco1.rpt]
-
-if {$route_faults != 0 || [llength $unrouted] > 0} {
-  error "eco1: the route has $route_faults violations and [llength $unrouted] unrouted nets, see $drc_report"
-}
 
 write_db $::env(RESULTS_DIR)/6_0_eco1.odb
 write_sdc $::env(RESULTS_DIR)/6_0_eco1.sdc
