@@ -57,6 +57,7 @@ step clock_report_eco1 env DB=$release11/6_final.def SDC=$release11/6_final.sdc 
 step vt_mix_eco1 env DEF=$release11/6_final.def openroad -exit -no_init scripts/check_vt_mix.tcl
 step scan_shift_eco1 make scan-shift SIM_NETLIST=$release11/6_final.v SCAN_RELEASE=1.1 SCAN_WORK=build/scan/shift_eco1
 step reset_sim_eco1 make reset-sim SIM_NETLIST=$release11/6_final.v RESET_WORK=build/scan/reset_eco1
+step eco1_faults bash tests/cases/eco1/run.sh
 
 # hand-off views of release 1.1
 step views make views
