@@ -533,5 +533,7 @@ Test
 ----
 
 ``scan_en`` at 1 shifts the scan chains: chains 0 to 7 on ``clk``, chain 8 on
-``ring_clk``. Chains invert through the scan flops. In functional operation
+``ring_clk``. Each scan flop inverts, and inverters between the flops keep every
+chain non-inverting from ``scan_in`` to ``scan_out``. The integration notes give
+the length of each chain in each release. In functional operation
 ``scan_en`` is 0. Clock gates are transparent while ``scan_en`` is 1.
