@@ -270,3 +270,35 @@ testbench's own section of the README. The sustained workload measures the
 issue rate and gives the activity for power. Sign-off is the ``signoff``
 command on ``torun_iq`` in the ``func`` and ``shift`` modes at the SS, TT and
 FF corners.
+
+Release 1.1
+-----------
+
+Release 1.1 adds CONTROL at 0x07 (the interface specification, sections
+Quota unit and Registers) as a functional ECO on the routed database of
+release 1.0. The RTL, testbench and bench list of release 1.0 stay as they
+are, so that make rebuilds that database exactly. The RTL change and the
+model and testbench change are patches in ``eco/``, applied by make to a copy
+in the build folder, and the CONTROL cases join the ``ring``, ``credits`` and
+``resets`` runs, so the bench keeps its twelve runs. Make synthesizes the
+patched copy with the release's script and settings. That netlist is the
+reference of the ECO for equivalence and gate simulation, and no layout is
+built from it.
+
+The edit list follows the difference of the two synthesized netlists: the
+ring node's read and write address checks, the CONTROL flop with its write
+decode and next state, the sixteen read data bits at 0x07, and a gate on the
+quota unit's move. ``flow/eco1.tcl`` makes these edits on release 1.0's
+routed database in a flow variant of its own (``eco1``), so that release
+1.0's variant and its timing ECO stage are left as they are. New cells go
+into free sites beside the logic that they join, and no cell of release 1.0
+moves. The CONTROL flop is a scan flop in the west band, clocked from the
+ungated ``clk`` leaf of INTERVAL[4] and stitched into chain 3 ahead of it
+with an inverter, so the chain stays non-inverting at 683 flops. The touched
+nets are routed again incrementally, and the timing ECO stage then runs on
+the new database. Release 1.1 is signed off by ``signoff/torun_iq_eco1.toml``
+with the limits of ``torun_iq``, a frozen comparison with release 1.0's final
+DEF (ports, pins, pin order, outline, placement and the clock tree, with the
+CONTROL flop as its one new sink), and goals of its own: no cell of release
+1.0 moved, the count of added cells, and a bound on rerouted nets taken from
+a trial run.
