@@ -129,7 +129,7 @@ ICG_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TEST ?= workload
 PLUSARGS ?=
 
-$(BENCH_DIR)/files.f: design.json signoff/torun_iq.toml scripts/bench_files.py FORCE
+$(BENCH_DIR)/files.f: design.json signoff/torun_iq.toml signoff/torun_iq.common.toml scripts/bench_files.py FORCE
 	@mkdir -p $(@D)
 	@python3 scripts/bench_files.py > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
