@@ -14,7 +14,50 @@ budgets by the Torun-IQ implementation plan.
 Figures name the run and the commit that gave them. "make signoff, e17d88d" is
 the run of ``make signoff`` from a clean checkout of release 1.0 (commit
 e17d88d), with its layout (``build/flow/results/asap7/torun_iq/eco/``) and its
-sign-off reports (``build/signoff/torun_iq/``).
+sign-off reports (``build/signoff/torun_iq/``). "make signoff, bc1944d" is the
+run that rebuilt release 1.0 and then release 1.1 from a clean checkout of
+bc1944d, with the release 1.1 layout in
+``build/flow/results/asap7/torun_iq/eco1/`` and its reports in
+``build/signoff/torun_iq_eco1/``.
+
+Release 1.1
+-----------
+
+Release 1.1 is the block delivered now. It adds one register, CONTROL at ring
+address 0x07, whose bit QUOTA_HOLD lets firmware run its own quota policy from
+STALLS and PEAK while the quota unit's moves are held off. Its rule is in the
+interface specification, sections Quota unit and Registers. The change was
+made as a functional ECO on the routed database of release 1.0, so the
+outline, every pin and its place in the pin order, the place of every cell of
+release 1.0 and the clock tree are those of release 1.0. The sign-off
+command's frozen comparison of the two layouts found them equal, apart from
+the CONTROL flop as a new sink of the ``clk`` tree (make signoff, bc1944d).
+Figures below are those of release 1.1 where a run of bc1944d is named, and
+those of release 1.0 (e17d88d) elsewhere, where the ECO changed nothing.
+
+========================== ============================ ============================
+Item                       Release 1.0 (e17d88d)        Release 1.1 (bc1944d)
+========================== ============================ ============================
+ring access to 0x07        refused, not acknowledged    CONTROL, read and write
+cells placed               67,940                       67,982 (42 added, none moved,
+                                                        resized or removed)
+scan chain 3               682 flops                    683 flops, non-inverting
+setup at SS, hold at FF    +17.4 ps, +12.7 ps           +18.4 ps, +12.7 ps
+static drop at the macros  1.15% VDD, 1.82% VSS         1.15% VDD, 1.82% VSS
+power, sustained workload  59.0 mW                      59.0 mW
+========================== ============================ ============================
+
+The 42 cells stand in free sites beside the logic that they join, and 44
+fillers were taken out where they stand. The CONTROL flop
+(``u_regs.quota_hold``) is an SDFH scan flop in the west band, one row above
+INTERVAL[4], on the same ungated ``clk`` leaf. It was stitched into chain 3
+ahead of INTERVAL[4] with an inverter after it, so chain 3 is one flop longer
+and still non-inverting (see Scan). The ring node's read and write address
+checks now take 0x07, and the read data at 0x07 is CONTROL alone. The pins
+are unchanged, and the mean clock arrivals of the clock report moved by at
+most 0.1 ps (make signoff, bc1944d). A level above built on the release 1.0
+views takes the release 1.1 netlist, SPEF and timing models, and the new
+length of chain 3.
 
 Outline and orientation
 -----------------------
@@ -127,8 +170,9 @@ crossing is bounded to one core period with no hold check.
 The core's clock tree sees the block's ``clk`` pin as one sink with the
 insertion delay below, and balances it against its own registers. The
 delays are the mean rising arrival from the clock pin, with the extracted
-wires, from the clock report of make signoff, e17d88d
-(``scripts/clock_report.tcl``):
+wires, from the clock report of release 1.1 (make signoff, bc1944d;
+``scripts/clock_report.tcl``). Release 1.0 gave the same figures, but for
+``ring_clk``, which arrived up to 0.1 ps earlier:
 
 ======== ========== ============== =============== =============== ========
 Clock    Corner     All registers  Port registers  Payload macros  Sensor
@@ -136,9 +180,9 @@ Clock    Corner     All registers  Port registers  Payload macros  Sensor
 clk      SS         262.1 ps       261.9 ps        256.4 ps        249.3 ps
 clk      TT         189.2 ps       189.8 ps        186.7 ps        182.5 ps
 clk      FF         147.9 ps       149.1 ps        147.2 ps        144.5 ps
-ring_clk SS         69.7 ps        69.7 ps
-ring_clk TT         50.6 ps        50.7 ps
-ring_clk FF         39.9 ps        40.0 ps
+ring_clk SS         69.8 ps        69.8 ps
+ring_clk TT         50.7 ps        50.7 ps
+ring_clk FF         40.0 ps        40.1 ps
 ======== ========== ============== =============== =============== ========
 
 At SS the port registers of ``clk`` range from 252.3 to 269.1 ps and the
@@ -154,24 +198,29 @@ Port budgets
 Every input, the clocks included, is assumed to be driven by a
 ``BUFx2_ASAP7_75t_R`` cell, and every output to drive 3 fF. The external
 delays are counted from the mean clock arrival at the block's port
-registers. Slack is the worst of each group from the sign-off timing of make
-signoff, e17d88d, setup at SS and hold at FF, with extracted wires and 5% OCV.
+registers. Slack is the worst of each group from the sign-off timing of
+release 1.1 (make signoff, bc1944d; ``scripts/port_slack.py``), setup at SS
+and hold at FF, with extracted wires and 5% OCV. Release 1.0's figures lie
+within 1.0 ps of these. The ECO changed no port path, but the new flop moved
+the mean clock arrival of the registers, and with it the register whose clock
+pin the budgets take as their reference, so the inputs gained and the outputs
+lost up to 1.0 ps.
 
 ====================== ====== ========== ========= ============ ============
 Ports                  Dir    Clock      External  Setup slack  Hold slack
                                          delay     (SS)         (FF)
 ====================== ====== ========== ========= ============ ============
-``disp_*``             in     clk        530 ps    30.7 ps      21.4 ps
-``flush_*``            in     clk        590 ps    277.1 ps     19.7 ps
-``credit_count``       out    clk        590 ps    281.2 ps     82.4 ps
-``issue_*``            out    clk        470 ps    298.1 ps     49.3 ps
-``load_*``             in     clk        765 ps    17.4 ps      27.7 ps
-``issued_tag*``        out    clk        765 ps    91.4 ps      87.6 ps
+``disp_*``             in     clk        530 ps    31.7 ps      20.8 ps
+``flush_*``            in     clk        590 ps    278.0 ps     19.0 ps
+``credit_count``       out    clk        590 ps    280.2 ps     83.1 ps
+``issue_*``            out    clk        470 ps    297.1 ps     50.0 ps
+``load_*``             in     clk        765 ps    18.4 ps      27.1 ps
+``issued_tag*``        out    clk        765 ps    90.4 ps      88.2 ps
 ``ring_in_*``          in     ring_clk   2,000 ps  1,811.3 ps   14.9 ps
-``ring_out_*``         out    ring_clk   2,000 ps  1,808.8 ps   49.8 ps
-``scan_in``            in     own chain  50%       320.4 ps     12.7 ps
-``scan_out``           out    own chain  50%       290.7 ps     42.2 ps
-``rst_n``              in     none       1,176 ps  1,084.6 ps   none
+``ring_out_*``         out    ring_clk   2,000 ps  1,808.8 ps   49.9 ps
+``scan_in``            in     own chain  50%       321.3 ps     12.7 ps
+``scan_out``           out    own chain  50%       289.7 ps     42.8 ps
+``rst_n``              in     none       1,176 ps  1,084.7 ps   none
 ``ring_rst_n``         in     none       1,176 ps  1,099.3 ps   none
 ====================== ====== ========== ========= ============ ============
 
@@ -258,7 +307,9 @@ release that it is given. It traces every chain of the netlist and fails
 where the length, polarity or clock differs from the table, and then
 shifts a random pattern through every chain in the simulator with the
 lengths and polarities of the table. The release 1.0 figures were traced
-and shifted end to end on the final netlist (make signoff, e17d88d).
+and shifted end to end on the final netlist (make signoff, e17d88d), and
+both columns on the final netlists of their releases (make signoff,
+bc1944d).
 
 ``scan_en`` at 1 selects the scan input of every flop and opens every clock
 gate. It is a static input with its own buffer tree inside the block, and
@@ -304,7 +355,8 @@ The kit has no layer above M9, so the bumps land on the block's own M9 and the
 drop measured from them is the whole on-die drop of the block's supply, with
 its own M8 and M9 mesh counted in it. Feeding every M9 strap as an ideal pin
 would leave that mesh counted by neither level. Worst static drop at TT
-(0.7 V) with the power of the sustained workload (make signoff, e17d88d):
+(0.7 V) with the power of the sustained workload, the same to 0.1 mV in
+release 1.0 (make signoff, e17d88d) and release 1.1 (make signoff, bc1944d):
 
 ======================= =================== ===================
 Where                   VDD                 VSS
@@ -323,7 +375,8 @@ between the bumps and the macros: with every M8 strap held at the supply, the
 worst macro sees about 2 mV (record Power grid). A feed sparser or further
 from the south band than the condition above raises it first.
 
-The sustained workload draws 59.0 mW at TT (make signoff, e17d88d), of which
+The sustained workload draws 59.0 mW at TT (make signoff, e17d88d and
+bc1944d), of which
 2.3 mW is leakage and 40.6 mW is in the macros. The sixteen payload macros
 count 39.1 mW: 19.9 mW from their Liberty (clock-pin energy and leakage) and
 19.2 mW from the specification's 1.2 mW each. A bank write clocks only the
@@ -359,8 +412,11 @@ orientation N of the block.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the
-routed database after the ECO stage, rebuilding the layout first if needed.
+``make views`` writes the hand-off views of release 1.1 into ``build/views/``
+from the routed database of the functional ECO (flow variant ``eco1``),
+rebuilding both layouts first if needed. With
+``VIEWS_INPUT=build/flow/results/asap7/torun_iq/eco`` it writes those of
+release 1.0 from that release's database after its timing ECO stage.
 ``make check-views`` reads every view back in a fresh session and fails
 unless the pin names and directions of the LEF, each Liberty model and the
 netlist agree, the SPEF reads without a warning, the supply pins lie on M9,
@@ -486,9 +542,10 @@ Liberty model against the budgets
 
 The timing models of ``make views`` are set against the port budgets by
 ``scripts/liberty_budget.py``, which ``make signoff`` runs. The tables are its
-output for the models of make signoff, e17d88d. They are estimates beside the
-sign-off timing, which reads the flat design: sign-off's worst input setup is
-+17.4 ps at ``load_wake_tag`` at SS, where the model reads 51 ps, because
+output for the release 1.1 models of make signoff, bc1944d. Those of release
+1.0 (make signoff, e17d88d) differ by at most 1 ps. They are estimates beside
+the sign-off timing, which reads the flat design: sign-off's worst input setup
+is +18.4 ps at ``load_wake_tag`` at SS, where the model reads 51 ps, because
 sign-off takes the reference register's derated clock arrival and the
 driver's slew. Every margin is positive. The models were written with
 ``scan_en`` free, as the flow times the design, so the scan pins keep their
@@ -504,7 +561,7 @@ Clock tree paths: clk from 230 to 271 (L = 251), ring_clk from 54 to 60 (L = 57)
 ===============  ===  ========  ====  ===============  ====  =====  ======  =====  =====  ======
 Group            Dir  Clock     Pins  Delay max / min  Late  Limit  Margin  Early  Limit  Margin
 ===============  ===  ========  ====  ===============  ====  =====  ======  =====  =====  ======
-``disp_*``       in   clk       308   530 / 0          294   360    67      236    243    7
+``disp_*``       in   clk       308   530 / 0          293   360    67      236    243    7
 ``flush_*``      in   clk       36    590 / 0          -15   300    315     217    243    26
 ``credit_*``     out  clk       12    590 / 0          551   802    250     412    259    154
 ``issue_*``      out  clk       292   470 / 0          663   922    258     357    259    98
@@ -512,10 +569,10 @@ Group            Dir  Clock     Pins  Delay max / min  Late  Limit  Margin  Earl
 ``load_*``       in   clk       20    765 / 0          74    125    51      175    243    68
 ``ring_in_*``    in   ring_clk  9     2000 / 0         83    1908   1825    0      49     50
 ``ring_out_*``   out  ring_clk  9     2000 / 0         220   2022   1802    175    65     110
-``scan_*``       in   clk       1     0 / 0            640   890    251     169    243    74
+``scan_*``       in   clk       1     0 / 0            640   890    251     169    243    73
 ``scan_*``       in   clk       8     588 / 0          -49   302    352     186    243    57
 ``scan_*``       in   ring_clk  1     2000 / 0         48    1908   1860    1      49     48
-``scan_*``       out  clk       8     588 / 0          543   804    260     342    259    83
+``scan_*``       out  clk       8     588 / 0          544   804    260     342    259    83
 ``scan_*``       out  ring_clk  1     2000 / 0         200   2022   1822    165    65     100
 ===============  ===  ========  ====  ===============  ====  =====  ======  =====  =====  ======
 
