@@ -263,7 +263,8 @@ without a configuration are those of the ECO's configuration,
        and settings, and the ECO configuration names that netlist as its
        synthesis result.
      - sign-off ``equiv``, ``rtl`` and ``gatesim`` (make signoff)
-     - open
+     - ``equiv`` pass (6 of 6 items), ``rtl`` pass (63 of 18,989 points rest
+       on random runs), ``gatesim`` pass (24 of 24), make signoff, bc1944d
    * - 16
      - An edit list of the new flop and the move gate leaves 0x07
        unreachable and its read-back wrong. The ring node's address checks
@@ -278,7 +279,10 @@ without a configuration are those of the ECO's configuration,
      - bench run ``ring`` (CONTROL written, read back and cleared with the
        other registers non-zero) on the patched RTL, and sign-off
        ``gatesim`` on the ECO netlist
-     - open
+     - ``ring`` run pass on the patched RTL and, in ``gatesim``, on the
+       reference and ECO netlists; a read of 0x07 returning THROTTLE_CYCLES
+       and 0x07 refused by either check are caught (record Release 1.1
+       bench); make signoff, bc1944d
    * - 17
      - An added SDFH flop, whose only output is inverted, makes its chain
        683 flops long and inverting. A tester program written to the
@@ -292,7 +296,10 @@ without a configuration are those of the ECO's configuration,
        length and polarity stated there.
      - scan shift check on the ECO netlist, with its fault cases (a chain
        of wrong polarity, a chain of wrong length)
-     - open
+     - chain 3 traced at 683 flops, non-inverting, and shifted end to end on
+       the ECO netlist; wrong polarity, one flop too many, a wrong clock and
+       a wrong table each fail (``tests/cases/scan_shift``); make signoff,
+       bc1944d
    * - 18
      - The new flop, placed by nearness, can take a dispatch lane clock gated
        by ``disp_valid``. With the queue idle a CONTROL write then gets no
@@ -305,7 +312,11 @@ without a configuration are those of the ECO's configuration,
      - sign-off ``crossings`` and ``equiv``; the floorplan check's chain
        clocks on the ECO layout; a bench case that writes CONTROL with the
        queue idle
-     - open
+     - CONTROL on INTERVAL[4]'s ungated ``clk`` leaf; ``crossings`` and
+       ``equiv`` pass; the floorplan check finds every ``u_regs`` flop on
+       ungated ``clk``; the ECO stops when CONTROL is put beside a gated flop
+       (``tests/cases/eco1``); the idle write holds the move in ``credits``;
+       make signoff, bc1944d
    * - 19
      - The release 1.1 specification exists only as a patch in the build
        folder. The committed interface specification lists no 0x07 and
@@ -319,7 +330,8 @@ without a configuration are those of the ECO's configuration,
        patches in ``eco/``.
      - the interface specification (Registers, Quota unit, Register ring,
        Resets) and the integration notes as landed
-     - open
+     - landed in a67bc13 and 9d6d6e0 (specification), and in f98434a and
+       08cf042 (integration notes)
    * - 20
      - The timing ECO stage reads the base variant's routed database and
        writes the variant that ``torun_iq`` signs off, removing every filler
@@ -331,7 +343,9 @@ without a configuration are those of the ECO's configuration,
        as it is. The timing ECO stage runs on the new database only.
      - make signoff, signing off ``torun_iq`` and ``torun_iq_eco1`` from
        one clean checkout
-     - open
+     - release 1.0's final DEF rebuilt byte for byte equal to that of
+       e17d88d, and both configurations ``SIGNOFF PASS`` from one clean
+       checkout, make signoff, bc1944d
    * - 21
      - Only the limits are locked, so an edit in place of the RTL or the
        bench list still passes the lock check and rebuilds a different
@@ -339,7 +353,7 @@ without a configuration are those of the ECO's configuration,
      - minor
      - ``rtl/``, ``tb/`` and ``design.json`` of release 1.0 are locked.
      - sign-off ``lock``
-     - open
+     - ``lock`` pass for both configurations, make signoff, bc1944d
    * - 22
      - Incremental detailed routing also moves neighbouring nets, so a bound
        on rerouted nets at the count of touched nets fails.
@@ -347,7 +361,8 @@ without a configuration are those of the ECO's configuration,
      - The count of rerouted nets (``nets_rerouted``) is recorded, and its
        bound is taken from a trial run.
      - sign-off ``goals``
-     - open
+     - 98 nets rerouted in the trial run (6d27122), bound at 108; ``goals``
+       pass, make signoff, bc1944d
    * - 23
      - The flow's database can have a newer schema than the sign-off
        command reads, so a frozen start given as that database can't be
@@ -355,11 +370,13 @@ without a configuration are those of the ECO's configuration,
      - minor
      - The frozen start is release 1.0's final DEF.
      - sign-off ``frozen``
-     - open
+     - ``frozen`` pass (7 of 7 items) against release 1.0's final DEF, make
+       signoff, bc1944d
    * - 24
      - The bench is at the sign-off command's limit of twelve runs, so a
        thirteenth run for CONTROL fails the design check.
      - minor
      - The CONTROL cases join existing runs, and the bench keeps twelve.
      - sign-off ``design`` and ``bench`` (twelve runs)
-     - open
+     - ``design`` 14 of 14 and ``bench`` 16 of 16 with twelve runs, make
+       signoff, bc1944d

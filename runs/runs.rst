@@ -200,3 +200,58 @@ tree on. Areas are the core area.
      - 0 router violations; deck clean but for stock rules
      - 19,285
      - record Whole sign-off, release run (SIGNOFF PASS)
+   * - release 1.0 against the release 1.1 reference, ``equiv`` of
+       ``torun_iq_eco1`` with ``-D variant=eco``
+     - ce4d3fe
+     - equivalence of release 1.0's layout with the patched netlist
+     - not timed
+     - not timed
+     - not timed
+     - as release 1.0
+     - as release 1.0
+     - 19,285
+     - record Release 1.1 functional ECO (67 registers differ, and CONTROL,
+       as expected)
+   * - release 1.1 ECO, trial sign-off of the layout and timing checks
+     - 6d27122 (goals bound at ce4d3fe)
+     - functional ECO, timing ECO stage, GDS, sign-off without the bench
+     - flow +16.85, sign-off +18.4
+     - 0
+     - +12.7 (FF, sign-off)
+     - incremental, 98 nets
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - record Release 1.1 functional ECO (42 cells added, none moved)
+   * - ``make signoff`` from a clean checkout (releases 1.0 and 1.1)
+     - 9d6d6e0
+     - as below
+     - sign-off +17.4 (1.0), +18.4 (1.1)
+     - 0
+     - +12.7 (FF, sign-off, both)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - record Whole sign-off, release 1.1 (SIGNOFF PASS for both, make
+       bench-sizes failed on its file list)
+   * - ``make signoff`` from a clean checkout (releases 1.0 and 1.1)
+     - bc1944d
+     - release 1.0 to GDS, release 1.1 ECO to GDS, sign-off of both, own
+       checks on both, views of release 1.1
+     - sign-off +17.4 (1.0), +18.4 (1.1)
+     - 0
+     - +12.7 (FF, sign-off, both)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - record Whole sign-off, release 1.1 (SIGNOFF PASS for both)
+   * - release run of release 1.1, ``signoff run
+       signoff/torun_iq_eco1.toml --release``
+     - bc1944d
+     - whole sign-off with the release bars
+     - sign-off +18.4
+     - 0
+     - +12.7 (FF, sign-off)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - record Whole sign-off, release 1.1 (SIGNOFF PASS)

@@ -16,3 +16,20 @@ torun_iq,setup_slack_ns,0.01742
 torun_iq,synth_cells,54534
 torun_iq,timed_endpoints,25380
 torun_iq,wire_length_um,701403
+torun_iq_eco1,bench_dependent_issue_gap_cycles,1
+torun_iq_eco1,bench_dispatch_to_issue_cycles,4
+torun_iq_eco1,bench_issue_per_cycle,4
+torun_iq_eco1,bench_throttle_latency_cycles,3
+torun_iq_eco1,cell_area_um2,8744.38
+torun_iq_eco1,core_area_um2,19284.9
+torun_iq_eco1,die_area_um2,20538.6
+torun_iq_eco1,excepted_endpoints,1220
+torun_iq_eco1,exceptions,18
+torun_iq_eco1,hold_slack_ns,0.012718
+torun_iq_eco1,max_delays_ns,1.176
+torun_iq_eco1,period_ns,1.176
+torun_iq_eco1,power_mw,58.9978
+torun_iq_eco1,setup_slack_ns,0.018382
+torun_iq_eco1,synth_cells,54950
+torun_iq_eco1,timed_endpoints,25384
+torun_iq_eco1,wire_length_um,701743

@@ -212,8 +212,9 @@ between the VDD bumps at 100 and 180 um. The worst VSS macro is
 of it in the payload macros. Not checked: the deck ran on 46 of 228 windows,
 and metal density was not judged.
 
-The routed layout of this commit is ``runs/torun_iq_routed.png`` (``make
-picture-routed``; signal wires, the power grid hidden).
+The routed layout of this commit was drawn as ``runs/torun_iq_routed.png``
+(``make picture-routed``; signal wires, the power grid hidden). That file now
+shows release 1.1, whose layout differs by the 42 cells of its ECO.
 
 
 Closure of the static drop
@@ -303,8 +304,9 @@ sensor. Utilization was 48.2% at the floorplan and 54.5% routed, 20.0% of the
 Not checked: the deck ran on 46 of 228 windows, and metal density was not
 judged.
 
-The routed layout of this commit is ``runs/torun_iq_routed.png`` (``make
-picture-routed``; signal wires, the power grid hidden).
+The routed layout of this commit was drawn as ``runs/torun_iq_routed.png``
+(``make picture-routed``; signal wires, the power grid hidden). That file now
+shows release 1.1, whose layout differs by the 42 cells of its ECO.
 
 Release run
 -----------
@@ -327,3 +329,77 @@ fault of its own, and the record check compared the run's figures with those
 that ``make signoff`` had just written to ``runs/signoff.csv`` (the file
 committed beside this record). Its figures equal those of the ``make
 signoff`` run.
+
+Release 1.1
+-----------
+
+``make signoff`` now rebuilds release 1.0, builds the functional ECO of
+release 1.1 on its database, runs the sign-off command with ``--record`` on
+both configurations, and runs the own checks on both final layouts (record
+Release 1.1 functional ECO).
+
+The first run, from a clean checkout of 9d6d6e0, took 3,707 s. Release 1.0's
+final DEF came out byte for byte equal to that of e17d88d, and the ECO's
+equal to that of the trial run. Both configurations passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS torun_iq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS torun_iq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check passed on both layouts but one: ``make bench-sizes``
+compiled without the payload macro's model (``no module ... named
+fakeregfile_32x46``), because its file list read the macros from
+``signoff/torun_iq.toml``, whose sections had moved into
+``signoff/torun_iq.common.toml`` for the two configurations to share. The
+list now follows the includes and fails if it finds no macro (c93a7c9).
+
+The second run, from a clean checkout of bc1944d, passed every step in
+3,551 s: the layout of release 1.0 (275 s) and of the ECO (79 s), the sign-off
+of ``torun_iq`` (1,392 s) and of ``torun_iq_eco1`` (1,344 s), and the own
+checks of both layouts. Both DEFs equal those of the first run. The ECO
+configuration's run ended:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 270 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  rtl          7 of 7 items passed, 699 s
+           note: not a full proof: 63 of 18989 compare points rest on 20000 random cycles (u_credit.remaining_bank[0], ...)
+   PASS  gatesim      24 of 24 items passed, 1026 s
+   PASS  mutants      3 of 3 items passed, 1116 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS torun_iq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the first run and of the trial, and are given in
+the record Release 1.1 functional ECO: setup +18.4 ps at SS and hold +12.7 ps
+at FF, TNS 0, static drop 1.15% (VDD) and 1.82% (VSS) at the macros, power
+59.0 mW, 42 cells added and none moved, 98 nets rerouted. The release 1.0
+figures equal those of e17d88d. The own checks of release 1.1 found chain 3
+at 683 flops and every chain non-inverting, 20.0% of 67,982 cells SLVT, every
+``u_regs`` flop on ungated ``clk``, the port registers within 9.9 ps and the
+macro clock pins within 15.9 ps of the registers' mean at SS, no unknown
+output after either reset, and each of the four damaged copies of the ECO
+caught.
+
+Release run of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``make signoff`` of bc1944d, the release run ``signoff run
+signoff/torun_iq_eco1.toml --release -j 8`` ran in the same fresh clone on
+the layouts that the target had built. It took 1,304 s and printed:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 270 s
+   PASS  mutants      3 of 3 items passed, 1111 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS torun_iq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing is listed as pending. The record check compared the run's figures
+with the rows of ``torun_iq_eco1`` that ``make signoff`` had just written to
+``runs/signoff.csv`` (the file committed beside this record, with the rows of
+``torun_iq`` unchanged from e17d88d). The three surviving mutants are those of
+release 1.0 (record Mutants and coverage).

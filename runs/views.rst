@@ -55,3 +55,19 @@ On the views of release 1.0 every case failed as intended:
 
 Not checked by the read-back: the GDS (only its presence) and the sensor's
 stub (only its presence).
+
+Views of release 1.1
+--------------------
+
+``make views`` now writes the views from the release 1.1 database (flow
+variant ``eco1``), and ``VIEWS_INPUT`` set to the ``eco`` variant gives those
+of release 1.0. In make signoff of bc1944d, ``make views`` took 47 s and
+``make check-views`` 28 s and passed every item: 14 views, 745 pins that
+agree between the LEF, the three Liberty models and the netlist, the SPEF read
+without a warning, both SDCs matching every object (2,262 and 2,261
+commands), and the supply on M9 alone. The timing models differ from release
+1.0's by at most 1 ps in every margin of ``scripts/liberty_budget.py``.
+``tests/cases/views/run.sh`` ran again on the release 1.1 views of the
+working build, whose database equals that of make signoff, bc1944d: the clean
+views passed and each of the nine damaged copies failed its named item, in
+264 s.
