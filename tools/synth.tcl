@@ -1,4 +1,5 @@
-set top torun_iq
+# the release, or the level that DESIGN names
+set top [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "torun_iq"}]
 set out $::env(SYNTH_DIR)
 set platform $::env(PLATFORM_DIR)
 file mkdir $out

@@ -8,9 +8,9 @@ EQUIV_THREADS := 8
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SYNTH_DIR := $(FLOW_BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/torun_iq.v
-FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/torun_iq/base
-FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/torun_iq/base
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/$(DESIGN)/base
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/$(DESIGN)/base
 
 # synthesis, rebuilt when the entry count changes
 $(SYNTH_DIR)/entries: FORCE
@@ -26,7 +26,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SENSOR_LIB) $(SENSO
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	SYNTH_DIR=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_RTL="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(abspath $(FUNC_SDC)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	SENSOR_LIB=$(abspath $(SENSOR_LIB)) SENSOR_LEF=$(abspath $(SENSOR_LEF)) ENTRIES=$(ENTRIES) \
+	SENSOR_LIB=$(abspath $(SENSOR_LIB)) SENSOR_LEF=$(abspath $(SENSOR_LEF)) ENTRIES=$(ENTRIES) DESIGN=$(DESIGN) \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	touch $@
@@ -46,7 +46,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC) FORCE
 	@cmp -s $< $@ || cp $< $@
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN=$(DESIGN) WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
 	SENSOR_LEF=$(abspath $(SENSOR_LEF)) SENSOR_LIB=$(abspath $(SENSOR_LIB)) YOSYS_DEPENDENCIES= \
@@ -109,7 +109,7 @@ flow-equiv: $(FLOW_RESULTS)/3_place.v
 	$(foreach lib,$(EQUIV_LIBS),zcat -f $(wildcard $(PLATFORM_DIR)/lib/NLDM/$(lib)*) > $(EQUIV_DIR)/in/lib/$(lib);)
 	cp $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(EQUIV_DIR)/in/lib/
 	cp $(SENSOR_LIB) $(EQUIV_DIR)/in/lib/droop_sensor.lib
-	$(GATESYN) ref --top torun_iq -G ENTRIES=$(ENTRIES) --unit-per-file \
+	$(GATESYN) ref --top $(DESIGN) -G ENTRIES=$(ENTRIES) --unit-per-file \
 	  --blackbox droop_sensor --blackbox fakeregfile_32x46 --remove-port scan_out \
 	  $(foreach lib,$(EQUIV_LIBS) fakeregfile_32x46.lib droop_sensor.lib,--lib $(EQUIV_DIR)/in/lib/$(lib)) \
 	  --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(SYNTH_RTL) \
@@ -117,7 +117,7 @@ flow-equiv: $(FLOW_RESULTS)/3_place.v
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/,\s*scan_out\s*,/,/; s/\boutput\s*(\[\d+:0\])?\s*scan_out;/wire $$1 scan_out;/' \
 	  $(FLOW_RESULTS)/3_place.v > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's/@THREADS@/$(EQUIV_THREADS)/' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	sed -e 's/@THREADS@/$(EQUIV_THREADS)/; s/@TOP@/$(DESIGN)/' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -5 equiv.log; exit $$status
 
@@ -129,7 +129,7 @@ ICG_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TEST ?= workload
 PLUSARGS ?=
 
-$(BENCH_DIR)/files.f: design.json signoff/torun_iq.toml signoff/torun_iq.common.toml scripts/bench_files.py FORCE
+$(BENCH_DIR)/files.f: design.json signoff/torun_iq.toml signoff/torun_iq.common.toml signoff/torun_iq.release.toml scripts/bench_files.py FORCE
 	@mkdir -p $(@D)
 	@python3 scripts/bench_files.py > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -158,8 +158,8 @@ bench-sizes: $(BENCH_DIR)/files.f
 # timing ECO on the routed database. It writes the fill stage of a flow variant of its own,
 # whose final report and GDS merge are the flow's.
 ECO_VARIANT := eco
-ECO_RESULTS := $(FLOW_BUILD)/results/asap7/torun_iq/$(ECO_VARIANT)
-ECO_LOGS := $(FLOW_BUILD)/logs/asap7/torun_iq/$(ECO_VARIANT)
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_BUILD)/logs/asap7/$(DESIGN)/$(ECO_VARIANT)
 
 # the functional ECO of release 1.1, further down
 ECO1_VARIANT := eco1
@@ -301,3 +301,24 @@ flow-eco1: flow-eco
 
 flow-eco1-gds: flow-eco1
 	$(MAKE) --no-print-directory $(ECO1_RESULTS)/6_final.gds
+
+# static drop at the placement from the flow's own power-grid analysis, each rail fed at the
+# bumps of the level's sign-off configuration, at the typical corner
+IR_PLACE_DIR := $(FLOW_BUILD)/ir_place
+IR_CONFIG ?= signoff/$(DESIGN).toml
+
+.PHONY: flow-ir-place
+flow-ir-place: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(IR_CONFIG) flow/ir_place.tcl \
+  scripts/ir_sources.py scripts/ir_summary.py
+	rm -rf $(IR_PLACE_DIR)
+	mkdir -p $(IR_PLACE_DIR)
+	python3 scripts/ir_sources.py $(IR_CONFIG) VDD 0.7 > $(IR_PLACE_DIR)/VDD.src
+	python3 scripts/ir_sources.py $(IR_CONFIG) VSS 0.0 > $(IR_PLACE_DIR)/VSS.src
+	$(ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p' > $(IR_PLACE_DIR)/tt.libs
+	test -s $(IR_PLACE_DIR)/tt.libs
+	echo $(VIEWS_MACROS_tt) >> $(IR_PLACE_DIR)/tt.libs
+	IR_DIR=$(abspath $(IR_PLACE_DIR)) IR_ODB=$(abspath $(FLOW_RESULTS)/3_place.odb) \
+	IR_LIBS=$(abspath $(IR_PLACE_DIR)/tt.libs) IR_SDC=$(abspath $(FUNC_SDC)) \
+	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) flow/ir_place.tcl > $(IR_PLACE_DIR)/ir.log 2>&1 \
+	  || { tail -20 $(IR_PLACE_DIR)/ir.log; exit 1; }
+	python3 scripts/ir_summary.py $(IR_PLACE_DIR) $(FLOW_RESULTS)/3_place.def | tee $(IR_PLACE_DIR)/summary.txt
