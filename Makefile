@@ -1,5 +1,8 @@
 ENTRIES ?= 48
 
+# the release's level; the derivative's targets below set torun_iq64
+DESIGN ?= torun_iq
+
 BUILD := build
 FLOW_BUILD := $(BUILD)/flow
 
@@ -121,3 +124,47 @@ eco1-source:
 
 eco1-synth: eco1-source
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_BUILD)/synth RTL_FILES="$(ECO1_RTL_FILES)"
+
+# derivative torun_iq64: release 1.1's patched copy with the derivative's own patches of iq64/
+# applied after those of eco/, built in its own folder as the level torun_iq64 at 64 entries.
+# Its constraints are the release's with its own scan ports.
+# Files of the copy keep their dates unless their content changes.
+IQ64 := torun_iq64
+IQ64_BUILD := $(BUILD)/iq64
+IQ64_SOURCE := $(IQ64_BUILD)/source
+IQ64_PATCHES := $(sort $(wildcard iq64/*.patch))
+IQ64_RTL_FILES := $(addprefix $(IQ64_SOURCE)/,$(patsubst rtl/torun_iq.sv,rtl/$(IQ64).sv,$(RTL_FILES)))
+IQ64_MAKE = $(MAKE) --no-print-directory DESIGN=$(IQ64) ENTRIES=64 FLOW_BUILD=$(IQ64_BUILD)/flow \
+  RTL_FILES="$(IQ64_RTL_FILES)" FUNC_SDC=$(IQ64_SOURCE)/constraints/func.sdc
+
+.PHONY: iq64-source iq64-synth iq64-place iq64-ir-place iq64-equiv iq64-gds
+iq64-source:
+	rm -rf $(IQ64_BUILD)/source.new
+	mkdir -p $(IQ64_BUILD)/source.new $(IQ64_SOURCE)
+	cp -r rtl tb constraints $(IQ64_BUILD)/source.new/
+	for patch in $(ECO1_PATCHES) $(IQ64_PATCHES); do \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(IQ64_BUILD)/source.new < $$patch || exit 1; \
+	done
+	rsync -rc --delete $(IQ64_BUILD)/source.new/ $(IQ64_SOURCE)/
+	rm -rf $(IQ64_BUILD)/source.new
+
+iq64-synth: iq64-source
+	$(IQ64_MAKE) synth
+
+iq64-place: iq64-source
+	$(IQ64_MAKE) place
+
+# static drop at the first placement, from the flow's own power-grid analysis
+iq64-ir-place: iq64-place
+	$(IQ64_MAKE) flow-ir-place
+
+iq64-equiv: iq64-source
+	$(IQ64_MAKE) equiv
+
+iq64-gds: iq64-source
+	$(IQ64_MAKE) gds
+
+# the derivative from this checkout to GDS, the whole sign-off run and the project's own checks
+.PHONY: iq64-signoff
+iq64-signoff:
+	scripts/signoff_iq64.sh

@@ -1,5 +1,7 @@
-export DESIGN_NAME = torun_iq
-export DESIGN_NICKNAME = torun_iq
+# the release, or the derivative torun_iq64
+DESIGN ?= torun_iq
+export DESIGN_NAME = $(DESIGN)
+export DESIGN_NICKNAME = $(DESIGN)
 export PLATFORM = asap7
 export FLOW_VARIANT = base
 

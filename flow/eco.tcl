@@ -198,15 +198,17 @@ global_connect
 # report
 set file [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
 puts $file [format "%-20s %10s %10s" "" before after]
+# a fresh extraction of an unchanged layout moves the totals by hundredths of a ps
+set tolerance 0.1
 set worse {}
 dict for {label value} $before {
   set result [dict get $after $label]
   puts $file [format "%-20s %10.2f %10.2f" "$label (ps)" $value $result]
   set target [expr {[string match setup* $label] ? $setup_margin : $hold_margin}]
-  if {[string match *WNS* $label] && $result < $value && $result < $target} {
+  if {[string match *WNS* $label] && $result < $value - $tolerance && $result < $target} {
     lappend worse $label
   }
-  if {[string match *TNS* $label] && $result < $value} {
+  if {[string match *TNS* $label] && $result < $value - $tolerance} {
     lappend worse $label
   }
 }

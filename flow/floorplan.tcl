@@ -60,12 +60,19 @@ set c [expr {4 * $margin * $margin - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
 set die_width [expr {$aspect * $die_height}]
 
-# The outline was frozen at RTL freeze, when the sizes above gave 181.116 x 113.400 um. Later
-# RTL changes keep it, so the computed size is only reported beside the frozen one.
+# An outline is frozen at its level's RTL freeze: 181.116 x 113.400 um for torun_iq and
+# 204.174 x 127.710 um for torun_iq64. Later RTL changes keep it, so the computed size is only
+# reported beside the frozen one. A level without a frozen outline takes the computed one, on
+# the site and row grid.
 set planned_width $die_width
 set planned_height $die_height
-set sites 3274
-set rows 404
+set frozen [dict create torun_iq {3274 404} torun_iq64 {3701 457}]
+if {[dict exists $frozen $::env(DESIGN_NAME)]} {
+  lassign [dict get $frozen $::env(DESIGN_NAME)] sites rows
+} else {
+  set sites [expr {int(round(($planned_width - 2 * $margin) / $site_width))}]
+  set rows [expr {int(round(($planned_height - 2 * $margin) / $row_height))}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]

@@ -52,6 +52,18 @@ set group_x [list \
   [expr {$core_lx + $edge + 2 * $group_width + $channel + $centre_gap}] \
   [expr {$core_lx + $edge + 3 * $group_width + 2 * $channel + $centre_gap}]]
 
+# The bumps stand on a 40 um checkerboard from the block's lower left corner on every level,
+# so a group keeps its supply feed only where its offset from the bumps of each net, modulo
+# 80 um, is torun_iq's. On a wider die those offsets allow only torun_iq's own positions, so
+# every other level keeps them and the band east of the last group holds logic.
+if {$::env(DESIGN_NAME) ne "torun_iq"} {
+  set group_x {4.32 37.368 115.02 148.068}
+  set centre_gap [expr {[lindex $group_x 2] - [lindex $group_x 1] - $group_width - $channel}]
+  if {[lindex $group_x 3] + $group_width > $core_ux - $edge} {
+    error "macros: the last group ends beyond the core"
+  }
+}
+
 set offsets [list 0 $pitch [expr {2 * $pitch + $channel}] [expr {3 * $pitch + $channel}]]
 set orients {R0 MY R0 MY}
 set macro_y $core_ly

@@ -112,7 +112,15 @@ proc clock_port {iterm} {
 }
 
 set domain [dict create]
-set chains_of [dict create clk 8 ring_clk 1]
+# the last scan port carries the ring's chain, every other one a core chain
+set ports 0
+while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} {
+  incr ports
+}
+if {$ports < 2} {
+  error "scan: $ports scan ports, at least two are needed"
+}
+set chains_of [dict create clk [expr {$ports - 1}] ring_clk 1]
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} {
     continue
@@ -279,6 +287,18 @@ foreach entry $chains {
     set previous $inst
   }
 
+  # every flop's QN inverts, so a chain of odd length ends in an inverter
+  set inverted [expr {[llength $chain] % 2}]
+  if {$inverted} {
+    set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] "scan_out_inv_$index"]
+    [$inverter findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_inverted_$index"]
+    [$inverter findITerm Y] connect $net
+    lassign [centre [lindex $chain end]] x y
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+  }
+
   set out [$block findBTerm "scan_out\[$index\]"]
   set old [$out getNet]
   $out disconnect
@@ -292,9 +312,9 @@ foreach entry $chains {
     }
   }
 
-  puts $report [format "chain %d %-8s flops %5d length %8.1f um first %s last %s" $index $clock \
+  puts $report [format "chain %d %-8s flops %5d length %8.1f um first %s last %s%s" $index $clock \
     [llength $chain] [expr {$length / double([$block getDbUnitsPerMicron])}] \
-    [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    [[lindex $chain 0] getName] [[lindex $chain end] getName] [expr {$inverted ? " inverter" : ""}]]
   incr index
 }
 close $report

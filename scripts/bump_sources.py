@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] feed points of signoff/torun_iq.toml for the bump plan over the block.
+"""Print the [power] feed points of a sign-off configuration for the bump plan over the block.
 
 Usage: bump_sources.py DEF
 
@@ -11,9 +11,19 @@ each listed point, so the points are spaced one strap width apart along the pad.
 import re
 import sys
 
-BUMP_COLUMNS_UM = (20.0, 60.0, 100.0, 140.0, 180.0)
-BUMP_ROWS_UM = (20.0, 60.0, 100.0)
+BUMP_PITCH_UM = 40.0
+BUMP_OFFSET_UM = 20.0
 PAD_UM = 16.0
+
+
+# bump centres from the lower left corner that lie on the die
+def bump_positions(extent):
+    positions = []
+    position = BUMP_OFFSET_UM
+    while position < extent:
+        positions.append(position)
+        position += BUMP_PITCH_UM
+    return positions
 
 
 def pin_straps(text, units):
@@ -41,9 +51,15 @@ def main():
     if not straps["VDD"] or not straps["VSS"]:
         sys.exit("bump_sources: no M9 supply pins found")
 
+    die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
+    if not die:
+        sys.exit("bump_sources: no DIEAREA from the origin in the DEF")
+    columns = bump_positions(int(die.group(1)) / units)
+    rows = bump_positions(int(die.group(2)) / units)
+
     points = {"VDD": [], "VSS": []}
-    for column, x in enumerate(BUMP_COLUMNS_UM):
-        for row, y in enumerate(BUMP_ROWS_UM):
+    for column, x in enumerate(columns):
+        for row, y in enumerate(rows):
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             for x0, y0, x1, y1 in sorted(straps[net]):
                 if x0 < x - PAD_UM / 2 or x1 > x + PAD_UM / 2:

@@ -1,4 +1,4 @@
-include = ["signoff/torun_iq.limits.toml", "signoff/torun_iq.common.toml"]
+include = ["signoff/torun_iq.limits.toml", "signoff/torun_iq.common.toml", "signoff/torun_iq.release.toml"]
 design = "design.json"
 
 # another layout folder: signoff run ... -D flow=build/flow_NAME

@@ -1,4 +1,4 @@
-include = ["signoff/torun_iq.limits.toml", "signoff/torun_iq.common.toml"]
+include = ["signoff/torun_iq.limits.toml", "signoff/torun_iq.common.toml", "signoff/torun_iq.release.toml"]
 name = "torun_iq_eco1"
 design = "eco/design.json"
 
