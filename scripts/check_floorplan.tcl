@@ -1,10 +1,19 @@
-# [DEF=placed.def] [FLOORPLAN_DEF=floorplan.def] [RELEASE=1.0] openroad -exit -no_init scripts/check_floorplan.tcl
+# [DESIGN=torun_iq64] [DEF=placed.def] [FLOORPLAN_DEF=floorplan.def] [RELEASE=1.0] openroad -exit -no_init scripts/check_floorplan.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set config [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "flow/config.mk"}]
 set sensor_lef [expr {[info exists ::env(SENSOR_LEF)] ? $::env(SENSOR_LEF) : "$root/views/droop_sensor.lef"}]
-set results build/flow/results/asap7/torun_iq/base
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "torun_iq"}]
+set results_of {
+    torun_iq build/flow/results/asap7/torun_iq/base
+    torun_iq64 build/iq64/flow/results/asap7/torun_iq64/base
+}
+if {![dict exists $results_of $design]} {
+    puts [format "%-4s %-22s %s" FAIL run "no design $design, only [join [dict keys $results_of] " and "]"]
+    exit 1
+}
+set results [dict get $results_of $design]
 set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$results/3_place.def"}]
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$results/2_floorplan.def"}]
 set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.0"}]
@@ -29,6 +38,20 @@ set chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 ring_clk}
 set ungated_registers {u_regs.* clk}
 set control_flop u_regs.quota_hold*
 set control_flops {1.0 0 1.1 1}
+
+# derivative torun_iq64: release 1.1's function in its own outline, with eleven core chains
+if {$design eq "torun_iq64"} {
+    set chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 ring_clk}
+    set release torun_iq64
+    set control_flops {torun_iq64 1}
+}
+
+# payload group centres of release 1.0's floorplan (2_floorplan.def), in um. Same-net bumps
+# repeat every 80 um from the block's lower left corner, so the derivative's groups must keep
+# these centres modulo 80 um to keep their supply feed.
+set release_group_centres {0 {18.673 10.560} 1 {51.721 10.560} 2 {129.373 10.560} 3 {162.421 10.560}}
+set bump_repeat 80.0
+set bump_tolerance 0.1
 
 set failures 0
 set items 0
@@ -266,9 +289,83 @@ proc check_register_clocks {block} {
     }
     if {![dict exists $::control_flops $::release]} { error "no release $::release, only [join [dict keys $::control_flops] " and "]" }
     set expected [dict get $::control_flops $::release]
-    set text "$count flops of $pattern on $wanted with no clock gate, with [llength $control] CONTROL flops[expr {[llength $control] ? " ([some $control 3])" : ""}] where release $::release has $expected"
+    set owner [expr {$::design eq "torun_iq" ? "release $::release" : $::design}]
+    set text "$count flops of $pattern on $wanted with no clock gate, with [llength $control] CONTROL flops[expr {[llength $control] ? " ([some $control 3])" : ""}] where $owner has $expected"
     if {[llength $faults]} { set text "[llength $faults] of $count flops of $pattern not on $wanted alone: [some $faults 3]" }
     item "register clocks" [expr {$count && ![llength $faults] && [llength $control] == $expected}] $text
+}
+
+# the extent of each issue port's macro group, in dbu
+proc group_boxes {payload} {
+    set boxes {}
+    foreach inst $payload {
+        if {![regexp {port\\?\[(\d+)} [$inst getName] -> port]} { error "[$inst getName] names no port" }
+        lassign [box_of [$inst getBBox]] x1 y1 x2 y2
+        if {[dict exists $boxes $port]} {
+            lassign [dict get $boxes $port] left bottom right top
+            set x1 [expr {min($x1, $left)}]
+            set y1 [expr {min($y1, $bottom)}]
+            set x2 [expr {max($x2, $right)}]
+            set y2 [expr {max($y2, $top)}]
+        }
+        dict set boxes $port [list $x1 $y1 $x2 $y2]
+    }
+    if {[lsort [dict keys $boxes]] ne {0 1 2 3}} { error "macro groups of ports [lsort [dict keys $boxes]], not 0 to 3" }
+    return $boxes
+}
+
+proc pin_centre_x {bterm} {
+    set xs {}
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] { lappend xs [expr {([$shape xMin] + [$shape xMax]) / 2.0}] }
+    }
+    if {![llength $xs]} { return "" }
+    expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}
+}
+
+# each group's offset from the bumps, and the south pins under their groups
+proc check_groups {block payload} {
+    set boxes [group_boxes $payload]
+    set faults {}
+    set shown {}
+    dict for {port box} $boxes {
+        lassign $box x1 y1 x2 y2
+        set x [um [expr {($x1 + $x2) / 2.0}]]
+        set y [um [expr {($y1 + $y2) / 2.0}]]
+        lassign [dict get $::release_group_centres $port] release_x release_y
+        set off {}
+        foreach axis {x y} {
+            set shift [expr {fmod(abs([set $axis] - [set release_$axis]), $::bump_repeat)}]
+            set shift [expr {min($shift, $::bump_repeat - $shift)}]
+            if {$shift > $::bump_tolerance} { lappend off [format "%s off by %.3f" $axis $shift] }
+        }
+        lappend shown [format "%d at %.3f, %.3f" $port $x $y]
+        if {[llength $off]} { lappend faults "group $port at [format "%.3f, %.3f" $x $y] ([join $off ", "])" }
+    }
+    item "payload bumps" [expr {![llength $faults]}] [expr {[llength $faults] ? "[join $faults "; "] against release 1.0 modulo $::bump_repeat um" : "group centres [join $shown ", "] um, each as in release 1.0 modulo $::bump_repeat um within $::bump_tolerance um"}]
+
+    set wrong {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[regexp {^(issue_valid|issue_thread|issue_dest_tag|issue_src1_tag|issue_src2_tag|issue_payload)\[(\d+)\]$} $name -> field bit]} {
+            set width [dict get {issue_valid 1 issue_thread 2 issue_dest_tag 8 issue_src1_tag 8 issue_src2_tag 8 issue_payload 46} $field]
+            set port [expr {$bit / $width}]
+            set left [lindex [dict get $boxes $port] 0]
+            set right [lindex [dict get $boxes $port] 2]
+            set where "under group $port"
+        } elseif {[string match load_* $name] || [string match issued_tag* $name]} {
+            set left [lindex [dict get $boxes 1] 2]
+            set right [lindex [dict get $boxes 2] 0]
+            set where "in the gap between groups 1 and 2"
+        } else {
+            continue
+        }
+        incr count
+        set x [pin_centre_x $bterm]
+        if {$x eq "" || $x < $left || $x > $right} { lappend wrong "$name ([expr {$x eq "" ? "unplaced" : [format "%.3f um" [um $x]]}], not $where)" }
+    }
+    item "south regions" [expr {$count && ![llength $wrong]}] "$count issue, load and issued-tag pins[expr {[llength $wrong] ? ", misplaced: [some $wrong]" : " each under its port's macro group or in the centre gap"}]"
 }
 
 proc check {} {
@@ -360,6 +457,9 @@ proc check {} {
     set band [expr {[$core yMin] + $::south_band_share * [$core dy]}]
     set outside [lmap inst $payload { expr {[$inst isPlaced] && [[$inst getBBox] yMax] <= $band ? [continue] : [$inst getName]} }]
     item "payload south band" [expr {[llength $payload] && ![llength $outside]}] [format "%d macros below %.2f um (the southern %d%% of the core)%s" [expr {[llength $payload] - [llength $outside]}] [um $band] [expr {round(100 * $::south_band_share)}] [expr {[llength $outside] ? ", outside: [some $outside]" : ""}]]
+    if {$::design eq "torun_iq64"} {
+        check_groups $block $payload
+    }
 
     # pins by edge
     set sides {}

@@ -1,9 +1,18 @@
-# [DEF=placed.def] openroad -exit -no_init scripts/check_vt_mix.tcl
+# [DESIGN=torun_iq64] [DEF=placed.def] openroad -exit -no_init scripts/check_vt_mix.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set sensor_lef [expr {[info exists ::env(SENSOR_LEF)] ? $::env(SENSOR_LEF) : "$root/views/droop_sensor.lef"}]
-set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/flow/results/asap7/torun_iq/base/3_place.def"}]
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "torun_iq"}]
+set placed_of {
+    torun_iq build/flow/results/asap7/torun_iq/base/3_place.def
+    torun_iq64 build/iq64/flow/results/asap7/torun_iq64/base/3_place.def
+}
+if {![dict exists $placed_of $design]} {
+    puts [format "%-4s %-22s %s" FAIL "vt mix" "no design $design, only [join [dict keys $placed_of] " and "]"]
+    exit 1
+}
+set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : [dict get $placed_of $design]}]
 set slvt_limit 28.0
 
 proc check {} {

@@ -1,14 +1,25 @@
-# [RESULTS=layout folder] [DB=final.odb|final.def] [SDC=final.sdc] [SPEF=final.spef] [REPORT=clocks.rpt] [BOUND_PCT=5] openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+# [DESIGN=torun_iq64] [RESULTS=layout folder] [DB=final.odb|final.def] [SDC=final.sdc] [SPEF=final.spef] [REPORT=clocks.rpt] [BOUND_PCT=5] openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set sensor_views [expr {[info exists ::env(SENSOR_VIEWS)] ? $::env(SENSOR_VIEWS) : "$root/views"}]
-set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : "build/flow/results/asap7/torun_iq/eco"}]
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "torun_iq"}]
+set results_of {
+    torun_iq build/flow/results/asap7/torun_iq/eco
+    torun_iq64 build/iq64/flow/results/asap7/torun_iq64/eco
+}
+if {![dict exists $results_of $design]} {
+    puts "FAIL clock report: no design $design, only [join [dict keys $results_of] " and "]"
+    exit 1
+}
+set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : [dict get $results_of $design]}]
 # the flow's own .odb has a newer schema than openroad reads, so its DEF is the default
 set db [expr {[info exists ::env(DB)] ? $::env(DB) : "$results/6_final.def"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$results/6_final.sdc"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$results/6_final.spef"}]
-set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "[string map {/results/ /reports/} $results/]6_clock_report.rpt"}]
+set report_of [list torun_iq "[string map {/results/ /reports/} $results/]6_clock_report.rpt" \
+    torun_iq64 build/iq64_checks/6_clock_report.rpt]
+set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : [dict get $report_of $design]}]
 
 # limits
 set bound_pct 5.0

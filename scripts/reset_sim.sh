@@ -1,11 +1,27 @@
 #!/bin/bash
-# scripts/reset_sim.sh [NETLIST] [WORK_DIR]
+# [DESIGN=torun_iq64] scripts/reset_sim.sh [NETLIST] [WORK_DIR]
 set -u
 cd "$(dirname "$0")/.."
-netlist=${1:-build/flow/results/asap7/torun_iq/base/3_place.v}
-work=${2:-build/scan/reset}
 simulate=${SIMULATE:-tools/netlist_sim.sh}
 groups=33
+
+# the derivative runs its own copy of the bench, which instantiates torun_iq64
+case ${DESIGN:-torun_iq} in
+  torun_iq)
+    netlist=${1:-build/flow/results/asap7/torun_iq/base/3_place.v}
+    work=${2:-build/scan/reset}
+    bench=tb/reset_sim_tb.sv
+    ;;
+  torun_iq64)
+    netlist=${1:-build/iq64/flow/results/asap7/torun_iq64/base/3_place.v}
+    work=${2:-build/iq64_checks/reset}
+    bench=build/iq64/source/tb/reset_sim_tb.sv
+    ;;
+  *)
+    echo "FAIL reset simulation: no design $DESIGN"
+    exit 1
+    ;;
+esac
 
 if [ ! -f "$netlist" ]; then
   echo "FAIL reset simulation: no netlist $netlist"
@@ -15,7 +31,11 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # each reset from an all-X start in the four-state simulator
-scripts/netlist_sim_files.sh "$netlist" "$work" tb/reset_sim_tb.sv || exit 1
+if [ ! -f "$bench" ]; then
+  echo "FAIL reset simulation: no bench $bench"
+  exit 1
+fi
+scripts/netlist_sim_files.sh "$netlist" "$work" "$bench" || exit 1
 timeout 300 "$simulate" "$work" reset_sim_tb > "$work/sim.log" 2>&1
 simulated=$?
 

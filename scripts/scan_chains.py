@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# scan_chains.py NETLIST CHAINS_OUT --notes NOTES --release RELEASE
+# scan_chains.py NETLIST CHAINS_OUT --notes NOTES (--release RELEASE | --design torun_iq64)
 import argparse
 import re
 import sys
@@ -13,6 +13,13 @@ CLOCK_GATE = re.compile(r"^ICG")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK"}
 POLARITY = ("non-inverting", "inverting")
 TABLE_BORDER = re.compile(r"^=+( +=+)*\s*$")
+
+# chains and the notes' section of each level. The derivative's core chains are held to release
+# 1.1's longest chain, so that its shift time per core is no longer, and its chains to one polarity.
+DESIGNS = {
+    "torun_iq": {"chains": CHAIN_COUNT, "section": "Scan", "core_limit": None},
+    "torun_iq64": {"chains": 12, "section": "Derivative torun_iq64", "core_limit": 683},
+}
 
 
 class NotesError(Exception):
@@ -80,10 +87,10 @@ class Netlist:
         return "a clock path too deep"
 
     # each chain: flop count, polarity, clocks, and where it ends
-    def trace(self):
+    def trace(self, chain_count=CHAIN_COUNT):
         chains = {}
         on_chain = set()
-        for index in range(CHAIN_COUNT):
+        for index in range(chain_count):
             net = f"scan_in[{index}]"
             flops = []
             inverters = 0
@@ -143,16 +150,16 @@ def simple_table(lines, start):
     return header[0][2], [(number, cells) for kind, number, cells in rows if kind == "row"], line_number - 1
 
 
-# per chain clock, flop count of the release and polarity, from the Scan section's table
-def read_notes(path, release):
+# per chain clock, flop count and polarity, from the table of the notes' section
+def read_notes(path, flops_title, section_title="Scan", chain_count=CHAIN_COUNT):
     try:
         lines = open(path).read().split("\n")
     except OSError as error:
         raise NotesError(str(error))
     titles = [n for n in range(len(lines) - 1) if lines[n].strip() and re.fullmatch(r"-{3,}", lines[n + 1].strip())]
-    scan = [n for n in titles if lines[n].strip() == "Scan"]
+    scan = [n for n in titles if lines[n].strip() == section_title]
     if len(scan) != 1:
-        raise NotesError(f"{len(scan)} sections titled Scan")
+        raise NotesError(f"{len(scan)} sections titled {section_title}")
     after = [n for n in titles if n > scan[0]]
     section = range(scan[0] + 2, after[0] if after else len(lines))
 
@@ -166,16 +173,16 @@ def read_notes(path, release):
                 chain_tables.append((start, header, rows))
         n += 1
     if len(chain_tables) != 1:
-        raise NotesError(f"{len(chain_tables)} tables with a Chain column in the Scan section")
+        raise NotesError(f"{len(chain_tables)} tables with a Chain column in the {section_title} section")
     start, header, rows = chain_tables[0]
 
-    wanted = {"Chain": None, "Clock": None, f"Flops in {release}": None, "Polarity": None, "Ports": None}
+    wanted = {"Chain": None, "Clock": None, flops_title: None, "Polarity": None, "Ports": None}
     for column, name in enumerate(header):
         if name in wanted:
             wanted[name] = column
     missing = [name for name, column in wanted.items() if column is None]
     if missing:
-        raise NotesError(f"line {start + 2}: no column {', '.join(missing)} in the Scan table (columns: {', '.join(header)})")
+        raise NotesError(f"line {start + 2}: no column {', '.join(missing)} in the {section_title} table (columns: {', '.join(header)})")
     chain_column, clock_column, flops_column, polarity_column, ports_column = wanted.values()
 
     chains = {}
@@ -198,8 +205,8 @@ def read_notes(path, release):
                 raise NotesError(f"{where}: chain {index} is listed twice")
             chains[index] = {"clock": clock.group(1), "length": int(flops.group(0)),
                              "inverted": POLARITY.index(cells[polarity_column])}
-    if sorted(chains) != list(range(CHAIN_COUNT)):
-        raise NotesError(f"the Scan table lists chains {sorted(chains)}, not 0 to {CHAIN_COUNT - 1}")
+    if sorted(chains) != list(range(chain_count)):
+        raise NotesError(f"the {section_title} table lists chains {sorted(chains)}, not 0 to {chain_count - 1}")
     return chains
 
 
@@ -213,11 +220,22 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("chains_out")
     parser.add_argument("--notes", required=True)
-    parser.add_argument("--release", required=True)
+    parser.add_argument("--release")
+    parser.add_argument("--design", default="torun_iq", choices=sorted(DESIGNS))
     arguments = parser.parse_args()
+    design = DESIGNS[arguments.design]
+    chain_count = design["chains"]
+    if arguments.design == "torun_iq":
+        if not arguments.release:
+            parser.error("torun_iq needs --release")
+        flops_title = f"Flops in {arguments.release}"
+        source = f"the notes for release {arguments.release}"
+    else:
+        flops_title = "Flops"
+        source = f"the notes for {arguments.design}"
 
     try:
-        stated = read_notes(arguments.notes, arguments.release)
+        stated = read_notes(arguments.notes, flops_title, design["section"], chain_count)
     except NotesError as error:
         report(False, "notes", f"{arguments.notes}: {error}")
         return 2
@@ -231,11 +249,10 @@ def main():
     if not netlist.flops:
         report(False, "trace", f"no scan flops in {arguments.netlist}")
         return 1
-    traced, unchained = netlist.trace()
+    traced, unchained = netlist.trace(chain_count)
 
     passed = True
-    source = f"the notes for release {arguments.release}"
-    for index in range(CHAIN_COUNT):
+    for index in range(chain_count):
         found = traced[index]
         notes = stated[index]
         if found["error"]:
@@ -255,6 +272,28 @@ def main():
             passed = False
         else:
             report(True, f"chain {index}", f"{found['length']} flops, {POLARITY[found['inverted']]}, on {notes['clock']}, as in {source}")
+
+    # the derivative's own limits, whatever the notes state
+    limit = design["core_limit"]
+    if limit is not None:
+        faults = 0
+        for index in range(chain_count):
+            found = traced[index]
+            if found["error"]:
+                continue
+            core = stated[index]["clock"] == "clk"
+            if core and found["length"] > limit:
+                faults += 1
+                report(False, f"chain {index} limit", f"{found['length']} flops on clk, more than release 1.1's {limit}")
+            if found["inverted"] or stated[index]["inverted"]:
+                faults += 1
+                report(False, f"chain {index} limit", f"{POLARITY[found['inverted']]} traced, {POLARITY[stated[index]['inverted']]} stated, where every chain must be non-inverting")
+        cores = sum(1 for chain in stated.values() if chain["clock"] == "clk")
+        if faults:
+            passed = False
+        else:
+            report(True, "chain limits", f"{cores} core chains of at most {limit} flops, every chain non-inverting")
+
     on_chain = len(netlist.flops) - unchained
     passed = report(not unchained, "chain coverage", f"{on_chain} of {len(netlist.flops)} scan flops on a chain") and passed
     return 0 if passed else 1

@@ -1,13 +1,35 @@
 #!/bin/bash
-# [SCAN_RELEASE=1.0] [SCAN_NOTES=doc/integration.rst] scripts/scan_shift.sh [NETLIST] [WORK_DIR] [RELEASE]
+# [DESIGN=torun_iq64] [SCAN_RELEASE=1.0] [SCAN_NOTES=doc/integration.rst] scripts/scan_shift.sh [NETLIST] [WORK_DIR] [RELEASE]
 set -u
 cd "$(dirname "$0")/.."
-netlist=${1:-build/flow/results/asap7/torun_iq/base/3_place.v}
-work=${2:-build/scan/shift}
-release=${3:-${SCAN_RELEASE:-1.0}}
+design=${DESIGN:-torun_iq}
 notes=${SCAN_NOTES:-doc/integration.rst}
 simulate=${SIMULATE:-tools/netlist_sim.sh}
-chains=9
+
+# the release by its number, or the derivative with its own table, bench and limits
+case $design in
+  torun_iq)
+    netlist=${1:-build/flow/results/asap7/torun_iq/base/3_place.v}
+    work=${2:-build/scan/shift}
+    release=${3:-${SCAN_RELEASE:-1.0}}
+    chains=9
+    bench=tb/scan_shift_tb.sv
+    selection=(--release "$release")
+    label="release $release"
+    ;;
+  torun_iq64)
+    netlist=${1:-build/iq64/flow/results/asap7/torun_iq64/base/3_place.v}
+    work=${2:-build/iq64_checks/shift}
+    chains=12
+    bench=build/iq64/source/tb/scan_shift_tb.sv
+    selection=(--design torun_iq64)
+    label=torun_iq64
+    ;;
+  *)
+    echo "FAIL scan shift: no design $design"
+    exit 1
+    ;;
+esac
 
 if [ ! -f "$netlist" ]; then
   echo "FAIL scan shift: no netlist $netlist"
@@ -17,11 +39,11 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # chains as the integration notes state them, held to the netlist's own trace
-python3 scripts/scan_chains.py "$netlist" "$work/chains.txt" --notes "$notes" --release "$release" > "$work/trace.log" 2>&1
+python3 scripts/scan_chains.py "$netlist" "$work/chains.txt" --notes "$notes" "${selection[@]}" > "$work/trace.log" 2>&1
 traced=$?
 cat "$work/trace.log"
 if [ ! -s "$work/chains.txt" ]; then
-  echo "FAIL scan shift: no chain lengths for release $release in $notes"
+  echo "FAIL scan shift: no chain lengths for $label in $notes"
   exit 1
 fi
 plusargs=()
@@ -30,7 +52,11 @@ while read -r index length inverted; do
 done < "$work/chains.txt"
 
 # shift a pattern through every chain in the simulator, with the notes' lengths and polarities
-scripts/netlist_sim_files.sh "$netlist" "$work" tb/scan_shift_tb.sv || exit 1
+if [ ! -f "$bench" ]; then
+  echo "FAIL scan shift: no bench $bench"
+  exit 1
+fi
+scripts/netlist_sim_files.sh "$netlist" "$work" "$bench" || exit 1
 timeout 300 "$simulate" "$work" scan_shift_tb "${plusargs[@]}" > "$work/sim.log" 2>&1
 simulated=$?
 
@@ -40,7 +66,7 @@ passed=$(grep -cE "^chain [0-9]+ length [0-9]+ PASS$" "$work/sim.log")
 if [ $traced -ne 0 ] || [ $simulated -ne 0 ] || [ "$reported" -ne $chains ] || [ "$passed" -ne $chains ]; then
   [ "$reported" -ne $chains ] && tail -20 "$work/sim.log"
   differ=$(grep -c "^FAIL " "$work/trace.log")
-  echo "FAIL scan shift: trace against the notes for release $release, $differ failed; simulation, $passed of $chains chains shift as the notes state (exits $traced and $simulated)"
+  echo "FAIL scan shift: trace against the notes for $label, $differ failed; simulation, $passed of $chains chains shift as the notes state (exits $traced and $simulated)"
   exit 1
 fi
-echo "PASS scan shift: $chains chains on $netlist, as the notes for release $release state"
+echo "PASS scan shift: $chains chains on $netlist, as the notes for $label state"

@@ -31,6 +31,10 @@ reports11=build/flow/reports/asap7/torun_iq/eco1
 step layout make gds
 step layout_eco1 make eco1-gds
 
+# both final DEFs against their committed digests, and the comparison failing on a changed one
+step digests scripts/check_digests.sh
+step digests_faults bash tests/cases/digests/run.sh
+
 # the sign-off command on both configurations. It exits 0 while items stay open in the
 # pending list, so only its verdict signs off.
 step signoff signoff run signoff/torun_iq.toml -j 8 --record

@@ -86,8 +86,51 @@ switch $case {
         $pin disconnect
         $pin connect [odb::dbNet_create $block scan_cut]
     }
-    chain_mixed {
-        set net [[$block findBTerm {scan_in[0]}] getNet]
+    sensor_release {
+        # the body of release 1.0's sensor, from (55.404, 52.650) um
+        set sensor [release [first droop_sensor]]
+        $sensor setLocation [expr {round(55.404 * $dbu)}] [expr {round(52.650 * $dbu)}]
+    }
+    group_shifted {
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "fakeregfile_32x46" || ![regexp {port\\?\[3} [$inst getName]]} continue
+            release $inst
+            set box [$inst getBBox]
+            $inst setLocation [expr {[$box xMin] + 20 * $dbu}] [$box yMin]
+        }
+    }
+    issue_pin_gap {
+        set groups {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+            regexp {port\\?\[(\d+)} [$inst getName] -> port
+            dict lappend groups $port [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+        }
+        set middle [expr {([tcl::mathfunc::max {*}[dict get $groups 1]] + [tcl::mathfunc::min {*}[dict get $groups 2]]) / 2}]
+        set bterm [$block findBTerm {issue_valid[0]}]
+        set pin [lindex [$bterm getBPins] 0]
+        set shape [lindex [$pin getBoxes] 0]
+        set layer [$shape getTechLayer]
+        set width [expr {[$shape xMax] - [$shape xMin]}]
+        set y1 [$shape yMin]
+        set y2 [$shape yMax]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer $middle $y1 [expr {$middle + $width}] $y2
+        $pin setPlacementStatus PLACED
+    }
+    chain_mixed -
+    ring_chain_mixed {
+        # the first core chain onto ring_clk, or the ring's chain (the last) onto clk
+        if {$case eq "chain_mixed"} {
+            set port {scan_in[0]}
+            set wrong_clock ring_clk
+        } else {
+            set last [expr {[llength [lmap bterm [$block getBTerms] { expr {[string match {scan_in\[*\]} [$bterm getName]] ? 1 : [continue]} }]] - 1}]
+            set port "scan_in\[$last\]"
+            set wrong_clock clk
+        }
+        set net [[$block findBTerm $port] getNet]
         set flop ""
         while {$flop eq ""} {
             set next ""
@@ -99,12 +142,12 @@ switch $case {
                     set next [[$inst findITerm Y] getNet]
                 }
             }
-            if {$flop eq "" && $next eq ""} { error "no scan flop behind scan_in\[0\]" }
+            if {$flop eq "" && $next eq ""} { error "no scan flop behind $port" }
             set net $next
         }
         set clock [$flop findITerm CLK]
         $clock disconnect
-        $clock connect [[$block findBTerm ring_clk] getNet]
+        $clock connect [[$block findBTerm $wrong_clock] getNet]
     }
     register_gated {
         set flops [lmap inst [$block getInsts] { expr {[string match u_regs.* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]

@@ -1,10 +1,21 @@
 #!/bin/bash
-# [DEF=placed.def] [FLOORPLAN_DEF=floorplan.def] [OUT=folder] tests/cases/floorplan/run.sh
+# [DESIGN=torun_iq64] [DEF=placed.def] [FLOORPLAN_DEF=floorplan.def] [OUT=folder] tests/cases/floorplan/run.sh
 # each item must pass on the layout and fail on a copy that carries its fault.
 set -u
-def=${DEF:-build/flow/results/asap7/torun_iq/base/3_place.def}
-floorplan=${FLOORPLAN_DEF:-build/flow/results/asap7/torun_iq/base/2_floorplan.def}
-out=${OUT:-build/checks/cases}
+design=${DESIGN:-torun_iq}
+if [ "$design" = torun_iq64 ]; then
+    results=build/iq64/flow/results/asap7/torun_iq64/base
+    default_out=build/iq64_checks/floorplan_cases
+elif [ "$design" = torun_iq ]; then
+    results=build/flow/results/asap7/torun_iq/base
+    default_out=build/checks/cases
+else
+    echo "FAIL design: no design $design"
+    exit 1
+fi
+def=${DEF:-$results/3_place.def}
+floorplan=${FLOORPLAN_DEF:-$results/2_floorplan.def}
+out=${OUT:-$default_out}
 mkdir -p $out
 
 cases=(
@@ -24,12 +35,23 @@ cases=(
     "slvt_heavy|vt mix|check_vt_mix"
 )
 
+# the derivative's own targets, the sensor at release 1.0's place among them
+if [ "$design" = torun_iq64 ]; then
+    cases=(
+        "sensor_release|sensor place|check_floorplan"
+        "group_shifted|payload bumps|check_floorplan"
+        "issue_pin_gap|south regions|check_floorplan"
+        "ring_chain_mixed|chain 11|check_floorplan"
+    )
+fi
+
 run() {
     openroad -threads 4 -exit -no_init scripts/$1.tcl > $2 2>&1
 }
 
 failed=0
-for script in check_floorplan check_vt_mix; do
+scripts_used=$(printf '%s\n' "${cases[@]}" | cut -d'|' -f3 | sort -u)
+for script in $scripts_used; do
     DEF=$def FLOORPLAN_DEF=$floorplan run $script $out/base_$script.log
 done
 for entry in "${cases[@]}"; do

@@ -1,10 +1,15 @@
 #!/bin/bash
-# tests/cases/reset_sim/run.sh [NETLIST]
+# [DESIGN=torun_iq64] tests/cases/reset_sim/run.sh [NETLIST]
 # the reset simulation must pass on the netlist and fail on a copy with an output register unreset
 set -u
 cd "$(dirname "$0")/../../.."
-netlist=${1:-build/flow/results/asap7/torun_iq/base/3_place.v}
-out=build/scan/cases
+if [ "${DESIGN:-torun_iq}" = torun_iq64 ]; then
+  netlist=${1:-build/iq64/flow/results/asap7/torun_iq64/base/3_place.v}
+  out=build/iq64_checks/reset_cases
+else
+  netlist=${1:-build/flow/results/asap7/torun_iq/base/3_place.v}
+  out=build/scan/cases
+fi
 mkdir -p $out
 
 if ! scripts/reset_sim.sh "$netlist" $out/reset_base > $out/reset_base.log 2>&1; then

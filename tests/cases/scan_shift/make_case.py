@@ -26,7 +26,28 @@ if case == "notes_wrong":
 elif case == "notes_unparsed":
     replace_once(r"^Chain +Clock +(Flops in 1\.0)", "Flops       ")
     names = ["the release 1.0 column headed Flops"]
-elif case in ("si_cut", "si_swap", "se_low", "chain_ring_clock", "chain_inverted", "chain_long"):
+# the derivative's chain 0 stated as 690 flops, split from the row that holds it
+elif case == "notes_690":
+    section = text.find("\nDerivative torun_iq64\n")
+    if section < 0:
+        sys.exit(f"no section Derivative torun_iq64 in {source_path}")
+    row = re.compile(r"^(0(?: to (\d+))? +)(``clk`` +)(\d+ +)(non-inverting +)(.*)$", re.M)
+    found = row.search(text, section)
+    if not found:
+        sys.exit(f"no row of chain 0 in the derivative's table of {source_path}")
+    chain_width = len(found.group(1))
+    flops_width = len(found.group(4))
+    lines = ["0".ljust(chain_width) + found.group(3) + "690".ljust(flops_width) + found.group(5)
+             + "``scan_in[0]``, ``scan_out[0]``"]
+    if found.group(2):
+        last = int(found.group(2))
+        chains = "1" if last == 1 else f"1 to {last}"
+        span = "1" if last == 1 else f"1:{last}"
+        lines.append(chains.ljust(chain_width) + found.group(3) + found.group(4) + found.group(5)
+                     + f"``scan_in[{span}]``, ``scan_out[{span}]``")
+    edits.append((found.start(), found.end(), "\n".join(lines)))
+    names = ["chain 0 of torun_iq64 stated as 690 flops"]
+elif case in ("si_cut", "si_swap", "se_low", "chain_ring_clock", "chain_inverted", "chain_long", "chain_690"):
     flop = re.compile(r"^ SDF[HL]x\w+ (\\\S+|\S+) +\((.*?)\);", re.M | re.S)
     flops = list(flop.finditer(text))
     if len(flops) < 3000:
@@ -74,6 +95,31 @@ elif case in ("si_cut", "si_swap", "se_low", "chain_ring_clock", "chain_inverted
         edits.append((*pin_span(target, "SI"), "scan_case_si"))
         cells = f" INVx1_ASAP7_75t_R scan_case_inverter (.A({pin_net(target, 'SI')}),\n    .Y(scan_case_si));\n"
         wires = " wire scan_case_si;\n"
+    elif case == "chain_690":
+        # chain 0 of the derivative lengthened to 690 flops in front of its first flop, and
+        # kept non-inverting
+        chain = Netlist(source_path).trace(12)[0][0]
+        if chain["error"]:
+            sys.exit(f"chain 0 of {source_path}: {chain['error']}")
+        extra = 690 - chain["length"]
+        if extra < 1:
+            sys.exit(f"chain 0 of {source_path} already has {chain['length']} flops")
+        target = by_name[chain["flops"][0]]
+        touched = [target]
+        edits.append((*pin_span(target, "SI"), "scan_case_si"))
+        previous = pin_net(target, "SI")
+        cells = ""
+        wires = " wire scan_case_si;\n"
+        for index in range(extra):
+            cells += (f" SDFHx1_ASAP7_75t_R scan_case_flop_{index} (.CLK({pin_net(target, 'CLK')}),\n"
+                      f"    .QN(scan_case_q_{index}),\n    .D(1'b0),\n    .SE({pin_net(target, 'SE')}),\n"
+                      f"    .SI({previous}));\n")
+            wires += f" wire scan_case_q_{index};\n"
+            previous = f"scan_case_q_{index}"
+        if extra % 2:
+            cells += f" INVx1_ASAP7_75t_R scan_case_inverter (.A({previous}),\n    .Y(scan_case_si));\n"
+        else:
+            cells += f" BUFx2_ASAP7_75t_R scan_case_buffer (.A({previous}),\n    .Y(scan_case_si));\n"
     else:
         # one SDFH flop and one inverter, as the CONTROL flop of release 1.1 is stitched
         target = chain_3_flop()
@@ -85,7 +131,7 @@ elif case in ("si_cut", "si_swap", "se_low", "chain_ring_clock", "chain_inverted
                  f"    .SI({pin_net(target, 'SI')}));\n"
                  f" INVx1_ASAP7_75t_R scan_case_inverter (.A(scan_case_q),\n    .Y(scan_case_si));\n")
         wires = " wire scan_case_q;\n wire scan_case_si;\n"
-    if case in ("chain_inverted", "chain_long"):
+    if case in ("chain_inverted", "chain_long", "chain_690"):
         edits.append((text.index("\n wire ") + 1,) * 2 + (wires,))
         edits.append((text.rindex("endmodule"),) * 2 + (cells,))
     names = [match.group(1) for match in touched]

@@ -1,10 +1,60 @@
 #!/bin/bash
-# [OUT=folder] tests/cases/scan_shift/run.sh [NETLIST of release 1.0]
+# [DESIGN=torun_iq64] [OUT=folder] tests/cases/scan_shift/run.sh [NETLIST of release 1.0 or of torun_iq64]
 # the scan shift check must pass on the netlist and fail on each faulty copy of it or of the notes
 set -u
 cd "$(dirname "$0")/../../.."
-netlist=${1:-build/flow/results/asap7/torun_iq/base/3_place.v}
 notes=doc/integration.rst
+
+# failing trace items of a check's log, joined by commas
+trace_failures() {
+  grep -E "^FAIL " "$1" | grep -v "^FAIL scan shift" \
+    | sed -E 's/^FAIL (notes|chain coverage|chain [0-9]+ (trace|length|polarity|clock|limit)) .*/\1/' | paste -sd, -
+}
+
+# the derivative: a chain of 690 flops that the notes state, and an inverting chain
+if [ "${DESIGN:-torun_iq}" = torun_iq64 ]; then
+  netlist=${1:-build/iq64/flow/results/asap7/torun_iq64/base/3_place.v}
+  out=${OUT:-build/iq64_checks/scan_cases}
+  mkdir -p "$out"
+  if ! scripts/scan_shift.sh "$netlist" "$out/base" > "$out/base.log" 2>&1; then
+    echo "FAIL base: the check does not pass on $netlist as torun_iq64, so no fault shows anything"
+    tail -3 "$out/base.log"
+    exit 1
+  fi
+  echo "PASS base: $(tail -1 "$out/base.log")"
+
+  failed=0
+  for entry in "chain_690|notes_690|chain 0 limit" "chain_inverted||chain 3 polarity,chain 3 limit"; do
+    IFS='|' read -r name notes_case item <<< "$entry"
+    settings=()
+    made=0
+    python3 tests/cases/scan_shift/make_case.py "$name" "$netlist" "$out/$name.v" > "$out/$name.make.log" 2>&1 || made=1
+    if [ -n "$notes_case" ]; then
+      python3 tests/cases/scan_shift/make_case.py "$notes_case" "$notes" "$out/$notes_case.rst" >> "$out/$name.make.log" 2>&1 || made=1
+      settings+=("SCAN_NOTES=$out/$notes_case.rst")
+    fi
+    if [ $made -ne 0 ]; then
+      echo "FAIL $name: the faulty copy was not made, see $out/$name.make.log"
+      failed=1
+      continue
+    fi
+    env "${settings[@]}" scripts/scan_shift.sh "$out/$name.v" "$out/$name" > "$out/$name.log" 2>&1
+    status=$?
+    items=$(trace_failures "$out/$name.log")
+    if [ $status -eq 0 ] || ! grep -q "^FAIL scan shift" "$out/$name.log"; then
+      echo "FAIL $name: the fault was not caught (exit $status)"
+      failed=1
+    elif [ "$items" != "$item" ]; then
+      echo "FAIL $name: expected the trace to fail $item alone, it failed ${items:-nothing}"
+      failed=1
+    else
+      echo "PASS $name (torun_iq64): $(grep -E "^FAIL" "$out/$name.log" | head -3 | tr '\n' ' ')"
+    fi
+  done
+  exit $failed
+fi
+
+netlist=${1:-build/flow/results/asap7/torun_iq/base/3_place.v}
 out=${OUT:-build/scan/cases}
 mkdir -p "$out"
 
@@ -47,8 +97,7 @@ for entry in "${cases[@]}"; do
   fi
   env "${settings[@]}" scripts/scan_shift.sh "$target" "$out/$name" 1.0 > "$out/$name.log" 2>&1
   status=$?
-  items=$(grep -E "^FAIL " "$out/$name.log" | grep -v "^FAIL scan shift" \
-    | sed -E 's/^FAIL (notes|chain coverage|chain [0-9]+ (trace|length|polarity|clock)) .*/\1/' | paste -sd, -)
+  items=$(trace_failures "$out/$name.log")
   if [ $status -eq 0 ] || ! grep -q "^FAIL scan shift" "$out/$name.log"; then
     echo "FAIL $name: the fault was not caught (exit $status)"
     failed=1
