@@ -46,7 +46,7 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # the placed design, and the routed one after the ECO
 picture: $(FLOW_RESULTS)/3_place.def
 	PICTURE_DEF=$< PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  PICTURE_PNG=$(abspath $(FLOW_BUILD))/torun_iq_placed.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_PNG=$(abspath $(FLOW_BUILD))/$(DESIGN)_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
@@ -55,7 +55,7 @@ ROUTED_DEF ?= $(FLOW_BUILD)/results/asap7/torun_iq/eco1/6_final.def
 
 picture-routed:
 	PICTURE_DEF=$(ROUTED_DEF) PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  PICTURE_PNG=$(abspath $(FLOW_BUILD))/torun_iq_routed.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_PNG=$(abspath $(FLOW_BUILD))/$(DESIGN)_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
@@ -137,7 +137,7 @@ IQ64_RTL_FILES := $(addprefix $(IQ64_SOURCE)/,$(patsubst rtl/torun_iq.sv,rtl/$(I
 IQ64_MAKE = $(MAKE) --no-print-directory DESIGN=$(IQ64) ENTRIES=64 FLOW_BUILD=$(IQ64_BUILD)/flow \
   RTL_FILES="$(IQ64_RTL_FILES)" FUNC_SDC=$(IQ64_SOURCE)/constraints/func.sdc
 
-.PHONY: iq64-source iq64-synth iq64-place iq64-ir-place iq64-equiv iq64-gds
+.PHONY: iq64-source iq64-synth iq64-place iq64-ir-place iq64-equiv iq64-gds iq64-pictures
 iq64-source:
 	rm -rf $(IQ64_BUILD)/source.new
 	mkdir -p $(IQ64_BUILD)/source.new $(IQ64_SOURCE)
@@ -163,6 +163,11 @@ iq64-equiv: iq64-source
 
 iq64-gds: iq64-source
 	$(IQ64_MAKE) gds
+
+# the placed and the routed derivative, as pictures in build/iq64/flow
+iq64-pictures: iq64-gds
+	$(IQ64_MAKE) picture
+	$(IQ64_MAKE) picture-routed ROUTED_DEF=$(IQ64_BUILD)/flow/results/asap7/$(IQ64)/eco/6_final.def
 
 # the derivative from this checkout to GDS, the whole sign-off run and the project's own checks
 .PHONY: iq64-signoff

@@ -1,0 +1,58 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/iq64_checks/signoff
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+  name=$1
+  shift
+  start=$(date +%s)
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    result=PASS
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+  fi
+  echo "$result $name ($(( $(date +%s) - start )) s)"
+}
+
+final=build/iq64/flow/results/asap7/torun_iq64/eco
+
+# the derivative from a clean build to GDS, and the flow's own static drop at its placement
+step layout make iq64-gds
+step ir_place make iq64-ir-place
+
+# the sign-off command over every check, at four jobs since a whole run of this size takes
+# most of the memory at eight. The derivative is not signed off yet, so a failed
+# check is reported but fails no step here. The run must reach its verdict.
+start=$(date +%s)
+signoff run signoff/torun_iq64.toml -j 4 --record > "$log_dir/signoff.log" 2>&1
+status=$?
+echo "DONE signoff, exit $status ($(( $(date +%s) - start )) s)"
+grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" "$log_dir/signoff.log"
+step signoff_verdict grep -qE "^SIGNOFF (PASS|OPEN|FAIL) torun_iq64[ :]" "$log_dir/signoff.log"
+failed_checks=$(grep -E "^(FAIL|ERROR) " "$log_dir/signoff.log" | awk '{print $2}' | paste -sd' ' -)
+echo "sign-off checks failed: ${failed_checks:-none}"
+
+# own checks of the derivative's layout, with its own targets
+own="env DESIGN=torun_iq64"
+step floorplan $own DEF=$final/6_final.def openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+step clock_report $own openroad -exit -no_init -threads 4 scripts/clock_report.tcl
+step vt_mix $own openroad -exit -no_init -threads 4 scripts/check_vt_mix.tcl
+step vt_mix_final $own DEF=$final/6_final.def openroad -exit -no_init -threads 4 scripts/check_vt_mix.tcl
+step scan_shift $own scripts/scan_shift.sh $final/6_final.v build/iq64_checks/shift_final
+step reset_sim $own scripts/reset_sim.sh $final/6_final.v build/iq64_checks/reset_final
+
+echo "verdict: $(grep -E "^SIGNOFF " "$log_dir/signoff.log" | tail -1)"
+if [ -n "$failed_steps" ]; then
+  echo "failed:$failed_steps"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
