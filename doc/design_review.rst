@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work, on the requirements and the plan
 alone, by working concrete cases through it. A second reading of the plan
 added the cases of the second table. The release 1.1 change was reviewed in
-the same way before its ECO was made, and its findings form the last table.
+the same way before its ECO was made, and so was the plan of the 64-entry
+derivative ``torun_iq64``. Their findings form the last two tables.
 Each finding below that held is fixed in the plan or the interface
 specification and is covered by a testbench run or a layout run. Results name
 the run and the commit that gave them.
@@ -380,3 +381,122 @@ without a configuration are those of the ECO's configuration,
      - sign-off ``design`` and ``bench`` (twelve runs)
      - ``design`` 14 of 14 and ``bench`` 16 of 16 with twelve runs, make
        signoff, bc1944d
+
+Findings on the derivative torun_iq64
+-------------------------------------
+
+The derivative ``torun_iq64`` keeps release 1.1's function at 64 entries in
+an outline of its own (the plan, section Derivative torun_iq64). It was
+reviewed on the requirements and the plan with its derivative section, by
+working cases through it. Four findings are serious and three minor. Where a
+finding rested on the plan's early outline estimate (a core of 162 x 101 um)
+instead of the release's die of 181.116 x 113.400 um, its figures are given
+here on the release's die. The fault held in every case, and each is fixed
+in the plan. Checks named without a configuration are those of
+``torun_iq64``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 25
+     - Each predecoded load line drives every source multiplexer, 128 at 64
+       entries against 96 in the release, over an array about 1.19 times
+       wider and taller. In the release that tree already took about 160 ps
+       of a budget of about 330 ps, and the signed-off path kept +17.4 ps.
+       The cancel must cross the same span to the ready, kill and issue valid
+       registers within the same budget, and the plan named only the wakeup.
+     - serious
+     - The trial placement is made in the derivative's own outline, and the
+       330 ps is split from it into pin and predecode, trunk, branch, source
+       multiplexer and flop, for the wakeup and for the cancel. The raw tag
+       is carried to one predecoder for each half of the array, so that each
+       predecoded line drives 64 multiplexers, unless the trial placement
+       shows that one tree meets the budget.
+     - placed and signed-off timing of the load-wakeup and load-cancel
+       paths, with the segment split in the placement record
+     - not yet run
+   * - 26
+     - Release 1.1 has 1.82% on VSS at the macros, 0.18% from the limit. The
+       bumps keep their 40 um checkerboard from the lower-left corner, so the
+       east pair of macro groups, scaled by 1.19 from a centre near 146 um to
+       about 174 um, moves by about 28 um and changes its nearest bump of
+       each net. The cells' current also grows by about a half (cell area
+       about 1.55 times, age-matrix pairs 1.79 times), not by a third.
+     - serious
+     - Each macro group keeps its release offset, modulo 80 um, from the
+       bumps of each net, which on a die about 216 um wide keeps the groups
+       at the release's positions. The macro grids stay as strong per macro
+       as in the release. The drop is read at the first trial placement with
+       the flow's own power-grid analysis, before routing.
+     - the flow's drop at the first placement, in its run record; sign-off
+       ``ir`` on both rails at the macros, the cells and the sensor pins
+     - not yet run
+   * - 27
+     - The first full pass of the derivative is planned to fail somewhere. A
+       ``make signoff`` that also runs ``torun_iq64`` then fails as a whole,
+       and the README and pending list of the delivered release 1.1 list the
+       derivative's misses beside its own.
+     - serious
+     - ``make signoff`` keeps signing off ``torun_iq`` and
+       ``torun_iq_eco1``. The derivative has a make target of its own from a
+       clean checkout, its pending rows are keyed ``torun_iq64`` alone, and
+       the README keeps the two statuses apart. ``make signoff`` runs all
+       three from the derivative's release on. A separate repository, which
+       the review proposed, is not taken, because the derivative differs
+       from the release only in its sizing parameter and shares every
+       module, script and check.
+     - ``make signoff`` and the derivative's target from one clean
+       checkout, with the verdict of each configuration in the README
+     - not yet run
+   * - 28
+     - A landing that stitches a derivative chain of 690 flops, or places
+       the sensor at one third of the release's width (60.4 um instead of
+       about 72 um), passes CI, where only the lock, design and bench checks
+       of ``torun_iq64`` run. The requirements ask for the early check on
+       every level and for the floorplan and scan script on the placed
+       design.
+     - serious
+     - CI runs for ``torun_iq64``, in parallel with the release and within
+       the 20-minute aim, synthesis and the flow through global placement,
+       the equivalence check of the placed netlist, the early sign-off check,
+       and the floorplan and scan script with the derivative's targets.
+     - the CI log with both flows and its wall time; the floorplan script
+       seen to fail once on a sensor at the release's position
+     - not yet run
+   * - 29
+     - The plan's early estimate put 1.6:1 on the core, while the release and
+       the derivative hold the die to 1.6:1.
+     - minor
+     - The ratio is that of the die, stated once in the plan's Floorplan
+       section.
+     - the floorplan script's outline check on both layouts
+     - not yet run
+   * - 30
+     - Bit 6 of PEAK and OCCUPANCY is set only when a thread holds 64
+       entries. A mutant that ties it to 0 would survive, and a rule that
+       allows the bench only a change of name and size forbids the case that
+       catches it. The scan ports widen as well.
+     - minor
+     - The derivative's bench changes the design's name, the entry count and
+       the scan port widths, and may gain cases inside its twelve runs,
+       written from the interface specification, with the model's function
+       unchanged and no check removed or weakened. The specification gives
+       the values of both blocks.
+     - ``bench`` and ``mutants``
+     - not yet run
+   * - 31
+     - Release 1.0's final DEF is not committed, so a rebuild that differs
+       passes ``make signoff`` unless it is compared by hand.
+     - minor
+     - The digests of the final DEFs of releases 1.0 and 1.1 are committed,
+       and ``make signoff`` compares the rebuilt files with them.
+     - the comparison, seen to fail once on a changed DEF and passing in
+       ``make signoff``
+     - not yet run

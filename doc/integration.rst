@@ -598,3 +598,57 @@ Group            Dir  Clock     Pins  Delay max / min  Late  Limit  Margin  Earl
 ``scan_*``       out  clk       8     588 / 0          286   696    410     183    151    32
 ``scan_*``       out  ring_clk  1     2000 / 0         101   1999   1898    86     42     44
 ===============  ===  ========  ====  ===============  ====  =====  ======  =====  =====  ======
+
+Derivative torun_iq64
+---------------------
+
+The derivative ``torun_iq64`` is release 1.1 at 64 entries in an outline of its
+own. Its function, ports, clocks, modes, port budgets, routing layers, bump
+feed and sensor placement rule are those of release 1.1. The cell is named
+``torun_iq64`` in every view, so that one library can hold both blocks. Only
+the entry count, the outline and the number of scan chains differ. The
+derivative is not signed off, and the figures below come from its first pass
+to GDS (``make iq64-gds``). They may change until its RTL freeze.
+
+====================== ==================================================
+Item                   Value
+====================== ==================================================
+entries                64
+die                    204.174 x 127.710 um (1.599:1), computed from the
+                       derivative's own netlist at 48% utilization
+sensor centre          (68.067, 63.720) um, against the mark of
+                       (68.058, 63.855) um at one third of the width and
+                       half the height
+payload macro groups   at release 1.0's positions, so that each group
+                       keeps its offset from the bumps of each net
+scan ports             ``scan_in[11:0]``, ``scan_out[11:0]``, west edge
+====================== ==================================================
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative has twelve scan chains, eleven on ``clk`` and one on
+``ring_clk``. No core chain is longer than chain 3 of release 1.1 (683 flops),
+so a core's shift time is no longer than with release 1.1. The core flops are
+shared out between the eleven chains in nearly equal numbers, and a chain of
+odd length ends in an inverter before its ``scan_out``, so that every chain is
+non-inverting end to end.
+
+======= ============ ===== ============= =====================================
+Chain   Clock        Flops Polarity      Ports
+======= ============ ===== ============= =====================================
+0       ``clk``      659   non-inverting ``scan_in[0]``, ``scan_out[0]``
+1 to 2  ``clk``      660   non-inverting ``scan_in[1:2]``, ``scan_out[1:2]``
+3       ``clk``      659   non-inverting ``scan_in[3]``, ``scan_out[3]``
+4 to 6  ``clk``      660   non-inverting ``scan_in[4:6]``, ``scan_out[4:6]``
+7       ``clk``      659   non-inverting ``scan_in[7]``, ``scan_out[7]``
+8 to 10 ``clk``      660   non-inverting ``scan_in[8:10]``, ``scan_out[8:10]``
+11      ``ring_clk`` 178   non-inverting ``scan_in[11]``, ``scan_out[11]``
+======= ============ ===== ============= =====================================
+
+A tester shifts chains 0 to 10 with ``clk`` and chain 11 with ``ring_clk``,
+and a full load takes 660 shift cycles. Run for the derivative
+(``DESIGN=torun_iq64``), the scan shift check reads this table. Besides
+holding every chain to it, the check fails a core chain longer than 683 flops
+and any chain that inverts, whatever the table states. The table was traced
+and shifted end to end on the placed and the final netlists of the first pass.

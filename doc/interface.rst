@@ -19,14 +19,26 @@ in cycle C+1.
 Parameters
 ----------
 
-============ ======= =========================================================
-Name         Value   Meaning
-============ ======= =========================================================
-``ENTRIES``  48      entries of the queue; 48 to 80 in steps of 4 are supported
-``ROWS``     32      payload rows of each bank
-``BANKS``    4       payload write banks
-``EXPIRY``   16      quiet cycles after which a thread's unspent credits expire
-============ ======= =========================================================
+Two blocks are built to this specification. ``torun_iq`` has 48 entries and
+is delivered as releases 1.0 and 1.1. ``torun_iq64`` is a derivative with 64
+entries and the function of release 1.1, CONTROL included. Its top module and
+its cell in every view are named ``torun_iq64``, so that one library can hold
+both blocks. Its ports, clocks and registers are those of ``torun_iq``, except
+that ``scan_in`` and ``scan_out`` are wider. Where a value differs between the
+two blocks, both are given.
+
+============ ============ ============== ==================================================
+Name         ``torun_iq`` ``torun_iq64`` Meaning
+============ ============ ============== ==================================================
+``ENTRIES``  48           64             entries of the queue; 48 to 80 in steps of 4 are
+                                         supported
+``ROWS``     32           32             payload rows of each bank
+``BANKS``    4            4              payload write banks
+``EXPIRY``   16           16             quiet cycles after which a thread's unspent
+                                         credits expire
+``K``        9            12             scan chains, and the width of ``scan_in`` and
+                                         ``scan_out``
+============ ============ ============== ==================================================
 
 Ports
 -----
@@ -86,8 +98,8 @@ Port                   Dir W     Meaning
 ``ring_out_data``      out 8     ring byte out
 ``ring_out_frame``     out 1     first byte of a packet
 ``scan_en``            in  1     scan shift enable, 0 in functional operation
-``scan_in``            in  9     scan chain inputs (chains 0 to 7 on ``clk``, 8 on ``ring_clk``)
-``scan_out``           out 9     scan chain outputs
+``scan_in``            in  K     scan chain inputs, one for each chain (see Test)
+``scan_out``           out K     scan chain outputs
 ====================== === ===== ===============================================
 
 Every input, the clocks included, is driven by a ``BUFx2_ASAP7_75t_R`` cell,
@@ -366,8 +378,9 @@ moves entries between threads by this rule:
 2. The donor is the thread other than the receiver with the largest spare,
    ``QUOTA - PEAK``, the lowest number on a tie.
 3. If the donor's spare is at least 4, the donor's QUOTA is at least 8 and the
-   receiver's QUOTA is at most ``ENTRIES - 4``, the donor's QUOTA falls by 4 and
-   the receiver's rises by 4. Otherwise nothing moves.
+   receiver's QUOTA is at most ``ENTRIES - 4`` (44 in ``torun_iq``, 60 in
+   ``torun_iq64``), the donor's QUOTA falls by 4 and the receiver's rises by 4.
+   Otherwise nothing moves.
 
 The rule uses the quotas of cycle L+1. If the ring writes a QUOTA register in
 cycle L+1, the write takes effect and the move of that interval is not made.
@@ -405,6 +418,12 @@ Address  Name               Bits Reset        Access
 0x0C-0F  PEAK0 to PEAK3     7    0            read only; peak occupancy of the last interval
 0x10-13  OCCUPANCY0 to 3    7    0            read only; occupancy now
 ======== ================== ==== ============ ==============================================
+
+QUOTA resets to ``ENTRIES/4``, which is 12 in ``torun_iq`` and 16 in
+``torun_iq64``. QUOTA, PEAK and OCCUPANCY have 7 bits in both blocks. A thread
+holds at most ``ENTRIES`` entries, so bit 6 of PEAK and OCCUPANCY is never set
+in ``torun_iq``, and is set in ``torun_iq64`` only when a thread holds all 64
+entries.
 
 A write stores the low bits of the data and ignores the rest. THROTTLE_CYCLES
 adds one in every cycle in which the registered alarm is 1, and stays at 0xFFFF
@@ -532,8 +551,18 @@ either reset ends, has the outcome that a QUOTA access would have in its place.
 Test
 ----
 
-``scan_en`` at 1 shifts the scan chains: chains 0 to 7 on ``clk``, chain 8 on
-``ring_clk``. Each scan flop inverts, and inverters between the flops keep every
-chain non-inverting from ``scan_in`` to ``scan_out``. The integration notes give
-the length of each chain in each release. In functional operation
-``scan_en`` is 0. Clock gates are transparent while ``scan_en`` is 1.
+``scan_en`` at 1 shifts the scan chains. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]`` on one clock, and the last chain carries the ring domain:
+
+============== ===== ====================== =====================
+Block          K     Chains on ``clk``      Chain on ``ring_clk``
+============== ===== ====================== =====================
+``torun_iq``   9     0 to 7                 8
+``torun_iq64`` 12    0 to 10                11
+============== ===== ====================== =====================
+
+Each scan flop inverts, and inverters are added in a chain where needed, so
+that every chain is non-inverting from ``scan_in`` to ``scan_out``. The
+integration notes give the length of each chain of each block in each
+release. In functional operation ``scan_en`` is 0. Clock gates are
+transparent while ``scan_en`` is 1.

@@ -143,27 +143,25 @@ The core period is 1,176 ps, with 35 ps of setup uncertainty and 5% derates on
 cells and nets, early and late. Port budgets count from the mean clock arrival
 at the registers.
 
-=============================================== ==================================
-Path                                            Budget
-=============================================== ==================================
-``load_wake_*`` pin to speculative flops        1,176 - 765 - 35 = 376 ps, less
-                                                setup, clock derate and the port
-                                                registers' offset from the mean
-                                                arrival: about 330 ps
-``load_cancel`` pin to ready, kill and issue    the same, about 330 ps
-valid registers
-wakeup-select loop, ready flop to ready flop    about 1,050 ps
-grant to payload read address at the macro      within the select cycle
-macro read (218 ps typical, 10% derated) to     within the read cycle
-issue register
-issue register to ``issue_*`` pins              1,176 - 470 - 35 = 671 ps
-issued-tag register to ``issued_tag*`` pins     1,176 - 765 - 35 = 376 ps, about
-                                                370 ps after the clock-to-output
-dispatch pins to dispatch register              1,176 - 530 = 646 ps
-flush pins to flush register                    1,176 - 590 = 586 ps
-credit register to ``credit_count`` pins        1,176 - 590 = 586 ps
-ring pins to ring registers and back            2,000 ps of the 4,000 ps period
-=============================================== ==================================
+============================================================== ==================================
+Path                                                           Budget
+============================================================== ==================================
+``load_wake_*`` pin to speculative flops                       1,176 - 765 - 35 = 376 ps, less
+                                                               setup, clock derate and the port
+                                                               registers' offset from the mean
+                                                               arrival: about 330 ps
+``load_cancel`` pin to ready, kill and issue valid registers   the same, about 330 ps
+wakeup-select loop, ready flop to ready flop                   about 1,050 ps
+grant to payload read address at the macro                     within the select cycle
+macro read (218 ps typical, 10% derated) to issue register     within the read cycle
+issue register to ``issue_*`` pins                             1,176 - 470 - 35 = 671 ps
+issued-tag register to ``issued_tag*`` pins                    1,176 - 765 - 35 = 376 ps, about
+                                                               370 ps after the clock-to-output
+dispatch pins to dispatch register                             1,176 - 530 = 646 ps
+flush pins to flush register                                   1,176 - 590 = 586 ps
+credit register to ``credit_count`` pins                       1,176 - 590 = 586 ps
+ring pins to ring registers and back                           2,000 ps of the 4,000 ps period
+============================================================== ==================================
 
 Placed timing at the slow corner, with scan flops, clock gates, derates and
 uncertainty, must come within about 5% of the period (worst slack no worse
@@ -172,17 +170,17 @@ than about -59 ps) before routing starts.
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6:1 with the long edges north and south,
-sized at the first synthesis for 48% utilization, counting cells and macros
-over the core. The low utilization leaves room for the broadcast wiring: six
-tag buses of 8 bits (plus valid) reach 2 x ENTRIES comparators spread over
-the whole array.
+The die is a rectangle of 1.6:1 with the long edges north and south, sized at
+the first synthesis for 48% utilization, counting cells and macros over the
+core. The ratio is that of the die, not of the core. The low utilization
+leaves room for the broadcast wiring: six tag buses of 8 bits (plus valid)
+reach 2 x ENTRIES comparators spread over the whole array.
 
 With about 50,000 cells (about 6,100 um2 with scan flops), sixteen macros of
 6.08 x 16.8 um (1,634 um2) and the sensor with its halo (about 14 x 12 um),
-the core is about 16,400 um2, or about 162 x 101 um. The figures of the
-synthesized netlist replace these estimates in the floorplan script, which
-computes the outline from the netlist's area.
+the core is about 16,400 um2. The figures of the synthesized netlist replace
+these estimates in the floorplan script, which computes the outline from the
+netlist's area.
 
 Trial synthesis gave 73,600 cells at 64 entries, about half again the plan, so
 the entry count was set to 48, the accepted count nearest 50,000 cells (54,200
@@ -302,3 +300,311 @@ DEF (ports, pins, pin order, outline, placement and the clock tree, with the
 CONTROL flop as its one new sink), and goals of its own: no cell of release
 1.0 moved, the count of added cells, and a bound on rerouted nets taken from
 a trial run.
+
+Derivative torun_iq64
+---------------------
+
+``torun_iq64`` is the queue at its planned size of 64 entries, for a core that
+trades area for a deeper window. It is a derivative of release 1.1, not a new
+release of ``torun_iq``. Releases 1.0 and 1.1 stay as they are, and make keeps
+rebuilding them exactly. The derivative keeps release 1.1's function, CONTROL
+included, and its ports, clocks, modes, corners, port budgets, routing layers,
+static drop limit, threshold mix and sensor placement rule. Only the entry
+count, the outline and the number of scan ports change. The cell is named
+``torun_iq64`` in every view (GDS, LEF, Liberty, netlist, SPEF), so that one
+library can hold both blocks.
+
+The derivative's ports must behave cycle for cycle as release 1.1's reference
+model at ``ENTRIES`` = 64. Release 1.1's testbench, with its twelve runs, is
+the judge on the RTL and on the synthesized and final netlists. The bench
+changes only in the design's name, the entry count and the width of the scan
+ports. It may gain cases inside its twelve runs for states that only 64
+entries reach (bit 6 of PEAK and OCCUPANCY) or that a surviving mutant shows
+to be unchecked. Such cases are written from the interface specification, the
+model's function does not change, and no check is removed or weakened. Every
+RTL change that the derivative needs for timing must therefore be invisible at
+the ports and add no cycle, so dispatch to issue stays at four cycles and
+wakeup with select at one. Restructuring, duplication and precomputation are
+allowed. A new pipeline stage is not.
+
+Source and build
+~~~~~~~~~~~~~~~~
+
+The derivative has no source tree of its own in the repository. ``make
+iq64-source`` copies ``rtl/``, ``tb/`` and ``constraints/`` into
+``build/iq64/source/``, applies release 1.1's patches in ``eco/`` and then the
+derivative's own patches in ``iq64/``, and leaves plain one-module-per-file
+sources there. Files of the copy keep their dates unless their content
+changes.
+
+========================== ====================================================
+Patch                      Change
+========================== ====================================================
+``iq64/rtl.patch``         top renamed ``torun_iq64`` in ``rtl/torun_iq64.sv``,
+                           ``ENTRIES`` 64, ``scan_in`` and ``scan_out`` 12 bits
+                           wide
+``iq64/tb.patch``          the bench instantiates ``torun_iq64`` with the wider
+                           scan ports and runs 64 entries by default
+``iq64/constraints.patch`` both modes name the derivative's scan ports, with
+                           chains 0 to 10 on ``clk`` and chain 11 on
+                           ``ring_clk``
+========================== ====================================================
+
+Later RTL and bench changes of the derivative are patches in ``iq64/`` as
+well, because ``rtl/`` and ``tb/`` of release 1.0 are locked. The make
+variable ``DESIGN`` selects the level. The derivative's targets set it to
+``torun_iq64`` with ``ENTRIES`` at 64 and run the flow in a folder of its own,
+``build/iq64/flow/``, where every stage is kept under the design name
+``torun_iq64``, so the release's results are left as they are.
+
+==================== ==========================================================
+Target               Result
+==================== ==========================================================
+``iq64-source``      the assembled source in ``build/iq64/source/``
+``iq64-synth``       synthesis with the release's script and settings
+``iq64-place``       the flow through placement, with scan stitched
+``iq64-equiv``       equivalence of the placed netlist with the RTL
+``iq64-gds``         the routed layout after the timing ECO stage, and its GDS
+==================== ==========================================================
+
+The bench list is ``iq64/design.json``. The sign-off configuration
+``signoff/torun_iq64.toml`` includes the locked limits
+``signoff/torun_iq64.limits.toml`` and the sections shared with the release
+(``signoff/torun_iq.common.toml``), and names the derivative's own
+constraints. The release's modes and bump feed stand apart in
+``signoff/torun_iq.release.toml``, which the derivative does not include. Its
+bump feed is written by ``scripts/bump_sources.py`` from its own floorplan.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Trial synthesis of the derivative's source with the release's script and
+settings gave 73,373 cells, of which 7,435 are registers (7,257 on ``clk``
+and 178 on ``ring_clk``), and 10,883.2 um2, macros included (commit 03dcfe9,
+record Derivative torun_iq64). The floorplan script sizes the outline from
+that netlist as the release's was (section Floorplan):
+
+=========================================== ==============
+Item                                        Area (um2)
+=========================================== ==============
+standard cells                              9,483.6
+scan flop increase                          542.0
+sixteen payload macros                      1,634.3
+sensor with its 2 um halo                   169.3
+cells and macros                            11,829.2
+core at 48% utilization                     24,644
+=========================================== ==============
+
+With the release's margins of 2.16 um on every side and the die at 1.6:1,
+the core is 199.854 x 123.390 um (3,701 sites, 457 rows) and the die
+204.174 x 127.710 um (26,075.0 um2, 1.599:1). Distances across the array grow
+by about 1.13 against the release's 181.116 x 113.400 um, and the die area by
+1.27. An earlier estimate of about 216 x 135 um added the macros to the
+synthesized area, which already holds them. The outline is frozen in the
+script at the derivative's RTL freeze and kept by later RTL changes, as the
+release's was, and its area is the derivative's die-area goal in
+``signoff/torun_iq64.toml``. The locked limits bound the
+cells at 147,200, twice the 73,600 cells of the sizing synthesis at 64
+entries (record Sizing).
+
+Floorplan
+~~~~~~~~~
+
+The regions are those of the release, scaled to the new outline: dispatch,
+credit and quota logic in the north band, the entry array in the middle with
+the age matrix and select in its southern half, the load pins, predecode and
+wakeup trunk in the gap between the port groups, and the ring node, registers
+and scan pins in the west band. Pins keep their edges and layers. The
+sensor's centre is at one third of the new die width from the west edge and
+at half its height, at (68.07, 63.72) um on the site and row grid, inside
+the entry array, with the same halo and blockage.
+
+The payload macros are placed against the bumps rather than scaled. The bumps
+keep the release's 40 um checkerboard from the block's lower-left corner, and
+bumps of one net repeat every 80 um along a row. A macro group therefore
+keeps the supply feed of the release only where its centre keeps its release
+offset, modulo 80 um, from the bumps of each net. Scaled by 1.19, the east
+pair of groups would move by about 28 um and change its nearest bump of each
+net. On a die 204 um wide, no position but the release's own keeps that
+relation, because a group moved by 80 um would lie beyond the core, on
+another group or in the gap that the load pins need. The four groups therefore stand at the release's positions, from
+x = 4.32 to 176.77 um, each under its port's pins. The gap between the groups
+of ports 1 and 2 (x = 66.10 to 115.02 um) holds the load pins, and the band
+east of the group of port 3, 25 um wide, holds logic of the middle region. The macros keep their orientations, their grids of the
+same pitches over each macro's whole width and the M6 bridges across the
+band, so each macro's grid is at least as strong as in the release.
+
+While the die stays under 220 x 140 um, the checkerboard has the fifteen bump
+sites of the release, at x = 20 to 180 um and y = 20 to 100 um. The east band
+then reaches about 24 um beyond the last bump column and the north band about
+28 um above the last row, against about 1 um and 13 um in the release, so the
+drop at the cells there is read at the first trial placement beside the drop
+at the macros. The derivative's integration notes state the bump feed over
+its outline as its interface condition, as the release's do.
+
+Timing
+~~~~~~
+
+The release's budgets hold unchanged (section Timing budgets). Trial
+synthesis estimated with its own layout model that the clock is missed by
+169 ps, where the same script estimated +1 to +4 ps at 48 entries. Its worst
+paths, with ideal clocks, are:
+
+================================ ================================== ===========
+From                             To                                 Slack
+================================ ================================== ===========
+``disp_valid[0]``                ``u_credit.reserved_total``        -308 ps
+``u_dispatch.busy``              the entry row fields               -279 ps
+``load_wake_tag``                ``u_entry_array.high_match``       -255 ps
+================================ ================================== ===========
+
+The first placement at 64 entries, on an earlier RTL, reached -117.4 ps, with
+its worst paths from the dispatch register into the entry candidates and the
+load-wakeup paths at -68 ps (record Placement, section 64 entries). The
+free-entry pick, the age-matrix grant and the destination-tag multiplexer
+each grow by a third. Each failing path is read and fixed at its cause in the
+derivative's RTL or floorplan, until placed timing at SS with scan flops,
+clock gates, OCV and uncertainty is within 5% of the period (-59 ps) before
+routing starts.
+
+Load wakeup and cancel
+~~~~~~~~~~~~~~~~~~~~~~
+
+The load wakeup and the load cancel keep about 330 ps from the pin, over an
+array about 1.19 times wider and taller, and now reach 128 sources instead of
+96. In the release's first placement the buffer tree that carries each
+predecoded line to the 96 sources took about 160 ps of the path (record
+Placement, section 48 entries), and release 1.1 signed off the load inputs
+with +18.4 ps. The cancel crosses the same span to the ready, kill and issue
+valid registers and has the same budget.
+
+The budget is split into five segments, and each path is held to the share
+of each segment:
+
+=================== ================================== ===================================
+Segment             Load wakeup                        Load cancel
+=================== ================================== ===================================
+pin and predecode   input buffer, and the predecode of input buffer
+                    the tag into two one-hot nibbles
+trunk               from the south centre into the     the same trunk
+                    array, on M6 and M7
+branch              buffer tree from each predecoded   buffer tree to the sources' ready
+                    line to its source multiplexers    merges and to the kill and valid
+                                                       gates of the picks
+source multiplexer  the 16-way select by the stored    the merge, kill or valid gate next
+                    tag, two gate levels               to its register
+flop                setup of the speculative flop      setup of the ready, kill and issue
+                                                       valid registers
+=================== ================================== ===================================
+
+The distribution is planned for 128 sources. Each load bus's raw tag and
+valid bit are carried on the trunk to one predecoder for each half of the
+entry array, and each predecoder feeds the 64 sources of its own 32 entries.
+Each predecoded line then drives 64 source multiplexers, fewer than the 96 of
+the release. The cancel is buffered into the same two halves. The trial
+placement is made in the derivative's own outline with the release's single
+predecoder at the south edge, and the release's structure is kept only if its
+worst wakeup and cancel paths meet the budget.
+
+The trial placement met it with the single predecoder, at +4.1 ps on the
+wakeup and +9.1 ps on the cancel, and the split into halves placed worse
+(-1.3 ps), because entries of both halves are placed across the whole array,
+so that each half's lines still cross it. The single tree therefore stays.
+The record Derivative torun_iq64 gives the segment split of both paths.
+
+Scan
+~~~~
+
+No core chain is longer than release 1.1's longest chain of 683 flops, so
+that the derivative's shift time per core is no longer than the release's.
+The 7,257 core registers of the trial netlist need 11 core chains of about
+660 flops, and the 178 ring registers form one chain, so ``torun_iq64`` has
+12 scan ports: chains 0 to 10 on ``clk`` and chain 11 on ``ring_clk``. No
+chain mixes the clocks or ends on a synchronizer's first stage. Each SDFH
+flop inverts, and every chain must be non-inverting from ``scan_in`` to
+``scan_out``, so a chain of odd length gets an inverter before its
+``scan_out``. Chains are stitched by location after the first global
+placement, as in the release. The port count is part of the interface, so
+more than 7,513 core registers (11 x 683) at the RTL freeze would need a
+twelfth core chain and a change of the interface. The derivative's
+integration notes give each chain's length and polarity, and the scan shift
+check holds the netlist to them.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The cell area grows about 1.55 times against the 7,026 um2 of 48 entries and
+the age matrix's pairs 1.79 times (2,016 against 1,128), so the array's
+current grows by about a half. Over a die about 1.41 times larger, its
+density grows by about a tenth. Release 1.1's worst static drop is 1.82% on
+VSS at the macros, 0.18% below the limit. The macro band keeps its grid per
+macro and its position against the bumps (section Floorplan above). The drop
+is read at the first trial placement with the flow's own power-grid
+analysis, before routing, and is signed off on both rails at the macros, the
+cells and the sensor pins, as in the release.
+
+Milestones
+~~~~~~~~~~
+
+The derivative follows the release's milestones:
+
+============================ ==================================================
+Milestone                    Contents
+============================ ==================================================
+trial netlist and placement  synthesis of the derivative's source, and a
+                             placement in its own outline with scan flops and
+                             clock gates, from which the failing paths, the
+                             load segments and the first static drop are read
+first full pass              the derivative to GDS, and a whole sign-off run of
+                             ``torun_iq64`` however many checks fail. Its
+                             failures are the next work
+RTL freeze                   the outline is frozen in the floorplan script, and
+                             the frozen die area joins the derivative's limits
+                             as a goal. A later RTL change needs a reason from
+                             a report, a review or a failing test
+closure                      ``SIGNOFF PASS`` for ``torun_iq64``, and the
+                             project's own checks passing on its layout
+views                        hand-off views of ``torun_iq64`` and its
+                             integration notes
+============================ ==================================================
+
+Release and derivative apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative shares every module, script and check with the release and
+differs only in its sizing parameter, so it stays in this repository as a
+configuration of the same design. Its state is kept apart from the
+release's:
+
+* ``make signoff`` keeps signing off the handed-over design (``torun_iq`` and
+  ``torun_iq_eco1``). It compares the final DEFs of the rebuilt releases 1.0
+  and 1.1 with digests committed in the repository, and that comparison must
+  be seen to fail once on a changed DEF.
+* The derivative has a make target of its own that rebuilds it from a clean
+  checkout to GDS, runs the sign-off command on ``signoff/torun_iq64.toml``,
+  and runs the project's own checks on its layout with its own targets
+  (floorplan, chain clocks and lengths, clock report, threshold mix, scan
+  shift, reset simulation, views).
+* Its open items stand in the pending list under the key ``torun_iq64``
+  alone, and the README gives release 1.1's status and the derivative's
+  separately.
+* From the derivative's release on, ``make signoff`` runs all three
+  configurations.
+
+CI runs the derivative beside the release, in parallel and within the
+20-minute aim: the sign-off command's lock, design and bench checks of
+``torun_iq64``, its synthesis and the flow through global placement, the
+equivalence check of the placed netlist, the early sign-off check on the
+placed design, and the floorplan and scan script with the derivative's
+targets.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 03dcfe9, whose ``iq64/rtl.patch``
+changes release 1.1's RTL only in the top's name, the entry count and the
+scan ports. Its placed timing at the slow corner, with scan flops, clock
+gates, 5% derates and 35 ps of uncertainty, is +4.1 ps, within the 5% of the
+period that the plan asks before routing. Its outline is frozen at 204.174 x
+127.710 um (26,075.0 um2). Later RTL changes of the derivative need a reason
+from a report, a review or a failing test.

@@ -58,7 +58,7 @@ set group_x [list \
 # every other level keeps them and the band east of the last group holds logic.
 if {$::env(DESIGN_NAME) ne "torun_iq"} {
   set group_x {4.32 37.368 115.02 148.068}
-  set centre_gap [expr {[lindex $group_x 2] - [lindex $group_x 1] - $group_width - $channel}]
+  set centre_gap [expr {[lindex $group_x 2] - [lindex $group_x 1] - $group_width}]
   if {[lindex $group_x 3] + $group_width > $core_ux - $edge} {
     error "macros: the last group ends beyond the core"
   }
