@@ -49,7 +49,7 @@ derivative_steps() {
   own="env DESIGN=torun_iq64"
 
   step iq64_source make iq64-source
-  step iq64_signoff_function signoff run signoff/torun_iq64.toml --only lock,design,bench -j 4
+  step iq64_signoff_function signoff run signoff/torun_iq64.toml --only lock,design,bench,coverage,mutants -j 4
   step iq64_flow make iq64-place
   step iq64_equivalence make iq64-equiv
   step iq64_signoff_early signoff run signoff/torun_iq64.toml --early "$placed_def" -j 4
