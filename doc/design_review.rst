@@ -421,7 +421,10 @@ in the plan. Checks named without a configuration are those of
        shows that one tree meets the budget.
      - placed and signed-off timing of the load-wakeup and load-cancel
        paths, with the segment split in the placement record
-     - not yet run
+     - Placed at +4.1 ps (wakeup) and +9.1 ps (cancel) with one predecoder;
+       the split into halves placed at -1.3 ps and was not kept. Signed off at
+       -1.8 ps on seven wakeup ends in the first full pass, listed as open
+       (record Derivative torun_iq64, make iq64-signoff of 3de5b92)
    * - 26
      - Release 1.1 has 1.82% on VSS at the macros, 0.18% from the limit. The
        bumps keep their 40 um checkerboard from the lower-left corner, so the
@@ -437,7 +440,10 @@ in the plan. Checks named without a configuration are those of
        the flow's own power-grid analysis, before routing.
      - the flow's drop at the first placement, in its run record; sign-off
        ``ir`` on both rails at the macros, the cells and the sensor pins
-     - not yet run
+     - Flow's drop at the placement 1.08% / 1.78% at the macros (default
+       activity). Sign-off ``ir`` passes: 1.13% / 1.81% at the macros, 0.71% /
+       1.12% at the cells, 0.91% / 0.82% at the sensor pins (make
+       iq64-signoff of 3de5b92)
    * - 27
      - The first full pass of the derivative is planned to fail somewhere. A
        ``make signoff`` that also runs ``torun_iq64`` then fails as a whole,
@@ -454,7 +460,10 @@ in the plan. Checks named without a configuration are those of
        module, script and check.
      - ``make signoff`` and the derivative's target from one clean
        checkout, with the verdict of each configuration in the README
-     - not yet run
+     - ``make signoff`` of 3de5b92 ended in ``SIGNOFF PASS torun_iq`` and
+       ``SIGNOFF PASS torun_iq_eco1``, and ``make iq64-signoff`` in the same
+       checkout in ``SIGNOFF FAIL torun_iq64`` with its misses listed under
+       ``torun_iq64``
    * - 28
      - A landing that stitches a derivative chain of 690 flops, or places
        the sensor at one third of the release's width (60.4 um instead of
@@ -469,7 +478,9 @@ in the plan. Checks named without a configuration are those of
        and the floorplan and scan script with the derivative's targets.
      - the CI log with both flows and its wall time; the floorplan script
        seen to fail once on a sensor at the release's position
-     - not yet run
+     - CI runs both groups side by side (26 steps in 702 s in a clean clone
+       before landing). The floorplan check fails on the sensor at the
+       release's position, and the scan check on a chain of 690 flops
    * - 29
      - The plan's early estimate put 1.6:1 on the core, while the release and
        the derivative hold the die to 1.6:1.
@@ -477,7 +488,8 @@ in the plan. Checks named without a configuration are those of
      - The ratio is that of the die, stated once in the plan's Floorplan
        section.
      - the floorplan script's outline check on both layouts
-     - not yet run
+     - Outline check passes on both layouts (1.597:1 and 1.599:1, make
+       signoff and make iq64-signoff of 3de5b92)
    * - 30
      - Bit 6 of PEAK and OCCUPANCY is set only when a thread holds 64
        entries. A mutant that ties it to 0 would survive, and a rule that
@@ -490,7 +502,8 @@ in the plan. Checks named without a configuration are those of
        unchanged and no check removed or weakened. The specification gives
        the values of both blocks.
      - ``bench`` and ``mutants``
-     - not yet run
+     - Bench 12 runs pass, mutants 27 of 30 and 20 of 20. A copy of the RTL
+       with bit 6 of OCCUPANCY or PEAK tied to 0 fails the ``credits`` run
    * - 31
      - Release 1.0's final DEF is not committed, so a rebuild that differs
        passes ``make signoff`` unless it is compared by hand.
@@ -499,4 +512,5 @@ in the plan. Checks named without a configuration are those of
        and ``make signoff`` compares the rebuilt files with them.
      - the comparison, seen to fail once on a changed DEF and passing in
        ``make signoff``
-     - not yet run
+     - The comparison fails on a DEF with one byte changed and on a missing
+       DEF (``tests/cases/digests``), and passed in ``make signoff`` of 3de5b92

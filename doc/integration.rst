@@ -607,8 +607,9 @@ own. Its function, ports, clocks, modes, port budgets, routing layers, bump
 feed and sensor placement rule are those of release 1.1. The cell is named
 ``torun_iq64`` in every view, so that one library can hold both blocks. Only
 the entry count, the outline and the number of scan chains differ. The
-derivative is not signed off, and the figures below come from its first pass
-to GDS (``make iq64-gds``). They may change until its RTL freeze.
+derivative is not signed off. Its RTL and outline are frozen (commit 03dcfe9),
+and the figures below come from its first full pass, ``make iq64-signoff``
+from a clean checkout of 3de5b92.
 
 ====================== ==================================================
 Item                   Value

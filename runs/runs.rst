@@ -255,3 +255,78 @@ tree on. Areas are the core area.
      - 0 router violations; deck clean but for stock rules
      - 19,285
      - record Whole sign-off, release 1.1 (SIGNOFF PASS)
+   * - derivative ``torun_iq64``, trial synthesis
+     - 03dcfe9
+     - synthesis
+     - -169 (estimate)
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - 10,883.2 (cells and macros)
+     - record Derivative torun_iq64 (73,373 cells, 7,435 registers)
+   * - derivative ``torun_iq64``, placement
+     - 03dcfe9
+     - detailed placement
+     - +4.1 (load wakeup)
+     - 0
+     - not measured
+     - not routed
+     - not routed
+     - 24,660
+     - record Derivative torun_iq64
+   * - derivative ``torun_iq64``, one load predecoder for each half of the array
+     - 03dcfe9 with a trial RTL change, not kept
+     - detailed placement
+     - -1.3 (load wakeup)
+     - -0.003
+     - not measured
+     - not routed
+     - not routed
+     - 24,687
+     - record Derivative torun_iq64 (worse than one predecoder, not taken)
+   * - derivative ``torun_iq64``, first full pass in the working tree
+     - 53d01fb (the scan inverter's net then named as its cell)
+     - GDS, ECO, sign-off run stopped after 22 checks
+     - flow -4.5, sign-off -1.8
+     - -0.033 in the flow
+     - +12.6 (FF, flow)
+     - not recorded
+     - 0 router violations
+     - 24,660
+     - record Derivative torun_iq64 (netlist checks failed on the inverter's
+       name, fixed in 03dcfe9)
+   * - ``make signoff`` from a clean checkout (releases 1.0 and 1.1)
+     - 3de5b92
+     - both releases to GDS, digests, sign-off of both, own checks, views
+     - sign-off +17.4 (1.0), +18.4 (1.1)
+     - 0
+     - +12.7 (FF, sign-off, both)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 19,285
+     - record Whole sign-off, derivative landing (SIGNOFF PASS for both,
+       final DEFs equal to the digests)
+   * - derivative ``torun_iq64``, ``make iq64-signoff`` from the same clean
+       checkout
+     - 3de5b92
+     - GDS, ECO, whole sign-off, own checks
+     - flow -4.5, sign-off -1.8
+     - -0.0073 at sign-off
+     - +12.4 (FF, sign-off)
+     - not recorded
+     - 0 router violations; deck clean but for stock rules
+     - 24,660
+     - record Derivative torun_iq64 (SIGNOFF FAIL: slack, electrical, and
+       goals on a rounded goal, fixed in bce30f8)
+   * - derivative ``torun_iq64``, smaller scan enable clusters and port
+       buffers restored after setup repair
+     - bce30f8 with flow changes, not kept
+     - detailed placement
+     - -20.5
+     - -0.17
+     - not measured
+     - not routed
+     - not routed
+     - 24,660
+     - record Derivative torun_iq64 (worse, not kept)

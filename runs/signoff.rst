@@ -403,3 +403,26 @@ with the rows of ``torun_iq_eco1`` that ``make signoff`` had just written to
 ``runs/signoff.csv`` (the file committed beside this record, with the rows of
 ``torun_iq`` unchanged from e17d88d). The three surviving mutants are those of
 release 1.0 (record Mutants and coverage).
+
+Derivative landing
+------------------
+
+With the derivative ``torun_iq64`` added beside the releases, ``make
+signoff`` ran from a clean checkout of 3de5b92 and passed all 25 steps in
+3,828 s, while ``make iq64-signoff`` built and signed off the derivative in
+the same checkout (record Derivative torun_iq64):
+
+.. code-block:: text
+
+   PASS digests (0 s)
+   PASS digests_faults (1 s)
+   SIGNOFF PASS torun_iq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS torun_iq_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   25 passed, 0 failed
+
+The rebuilt final DEFs of releases 1.0 and 1.1 equal the digests committed
+in ``runs/release_defs.sha256``, and every figure of both configurations
+equals that of bc1944d (the rows of ``runs/signoff.csv`` are unchanged). The
+lock check was not applicable in either run, because the clone had no locked
+files beside it when the runs began. ``signoff lock`` in the same clone,
+with them in place, printed ``LOCK PASS``, and the lock check passes in CI.
