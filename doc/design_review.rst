@@ -478,8 +478,8 @@ in the plan. Checks named without a configuration are those of
        and the floorplan and scan script with the derivative's targets.
      - the CI log with both flows and its wall time; the floorplan script
        seen to fail once on a sensor at the release's position
-     - CI runs both groups side by side (26 steps in 702 s in a clean clone
-       before landing). The floorplan check fails on the sensor at the
+     - CI runs both groups side by side (26 steps in 865 s in a clean clone
+       of 60dead9 with an empty HOME). The floorplan check fails on the sensor at the
        release's position, and the scan check on a chain of 690 flops
    * - 29
      - The plan's early estimate put 1.6:1 on the core, while the release and

@@ -250,7 +250,9 @@ flow through placement, alone, 8 threads             1.4 min
 clock tree to GDS, alone, 8 threads                  6.4 min
 synthesis to GDS in a clean checkout, beside the     12.7 min
 releases' ``make signoff``
-whole sign-off run of ``torun_iq64``, four jobs       58 min
-``make iq64-signoff``, clean checkout of 3de5b92      75 min
+whole sign-off run of ``torun_iq64``, four jobs      58 min
+``make iq64-signoff``, clean checkout of 3de5b92     75 min
 ``make signoff`` of the releases, same checkout      64 min
+``make ci``, both groups side by side, clean clone   14.4 min
+of 60dead9
 ==================================================== ===========
