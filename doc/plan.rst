@@ -543,13 +543,13 @@ is read at the first trial placement with the flow's own power-grid
 analysis, before routing, and is signed off on both rails at the macros, the
 cells and the sensor pins, as in the release.
 
-Milestones
-~~~~~~~~~~
+Phases
+~~~~~~
 
-The derivative follows the release's milestones:
+The derivative goes through the release's phases:
 
 ============================ ==================================================
-Milestone                    Contents
+Phase                        Contents
 ============================ ==================================================
 trial netlist and placement  synthesis of the derivative's source, and a
                              placement in its own outline with scan flops and
