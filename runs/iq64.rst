@@ -234,10 +234,18 @@ coverage            100% of lines and branches
 gate simulation     24 of 24
 =================== ===================================
 
-A trial after the pass, with first-level scan enable clusters of 16 loads and
-a step that gives an input its buffer back after setup repair, placed at
--20.5 ps against +4.1 ps, since the new clusters moved the placement. It was
-not kept, and the three misses stand in ``signoff/pending`` for closure.
+Two trials after the pass were not kept, and the three misses stand in
+``signoff/pending`` for closure:
+
+* First-level scan enable clusters of 16 loads, with a step that gives an
+  input its buffer back after setup repair at the placement, placed at
+  -20.5 ps against +4.1 ps, since the new clusters moved the placement.
+* The buffer step alone put a buffer back on ``load_wake_valid[1]``, left the
+  release's placement byte for byte as it was, and placed at +3.1 ps. The
+  repair after the clock tree took the buffer out again, and the routed
+  design ended at -9.5 ps after the ECO stage, against -4.5 ps. A port
+  buffer that repair must keep needs the repair itself to leave port
+  buffers alone.
 
 Wall times
 ----------

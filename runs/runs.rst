@@ -330,3 +330,15 @@ tree on. Areas are the core area.
      - not routed
      - 24,660
      - record Derivative torun_iq64 (worse, not kept)
+   * - derivative ``torun_iq64``, port buffers restored after setup repair at
+       the placement
+     - 02102c8 with a flow change, not kept
+     - GDS, ECO
+     - flow -9.5
+     - -0.098 in the flow
+     - +12.4 (FF, flow)
+     - not recorded
+     - 0 router violations
+     - 24,660
+     - record Derivative torun_iq64 (the buffer was taken out again after the
+       clock tree, worse, not kept)
