@@ -460,9 +460,9 @@ in the plan. Checks named without a configuration are those of
        module, script and check.
      - ``make signoff`` and the derivative's target from one clean
        checkout, with the verdict of each configuration in the README
-     - ``make signoff`` of 3de5b92 ended in ``SIGNOFF PASS torun_iq`` and
+     - ``make signoff`` of 3c9036b ended in ``SIGNOFF PASS torun_iq`` and
        ``SIGNOFF PASS torun_iq_eco1``, and ``make iq64-signoff`` in the same
-       checkout in ``SIGNOFF FAIL torun_iq64`` with its misses listed under
+       checkout in ``SIGNOFF OPEN torun_iq64``, its misses listed under
        ``torun_iq64``
    * - 28
      - A landing that stitches a derivative chain of 690 flops, or places

@@ -247,6 +247,15 @@ Two trials after the pass were not kept, and the three misses stand in
   buffer that repair must keep needs the repair itself to leave port
   buffers alone.
 
+Landing run
+-----------
+
+From a clean checkout of 3c9036b, with the misses listed in
+``signoff/pending`` and the goal at 26,075.1 um2, ``make iq64-signoff`` built
+the same final DEF (sha256 c19ea3c2...) and ended in ``SIGNOFF OPEN
+torun_iq64 (not signed off): 26 passed; open: slack, electrical``. Its nine
+own steps passed, and every figure above came out the same.
+
 Wall times
 ----------
 
@@ -261,6 +270,7 @@ releases' ``make signoff``
 whole sign-off run of ``torun_iq64``, four jobs      58 min
 ``make iq64-signoff``, clean checkout of 3de5b92     75 min
 ``make signoff`` of the releases, same checkout      64 min
+``make iq64-signoff``, clean checkout of 3c9036b     72.6 min
 ``make ci``, both groups side by side, clean clone   14.4 min
 of 60dead9
 ==================================================== ===========

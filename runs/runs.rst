@@ -342,3 +342,15 @@ tree on. Areas are the core area.
      - 24,660
      - record Derivative torun_iq64 (the buffer was taken out again after the
        clock tree, worse, not kept)
+   * - ``make signoff`` and ``make iq64-signoff`` from one clean checkout
+     - 3c9036b
+     - both releases and the derivative to GDS, sign-off of all three, own
+       checks
+     - sign-off +17.4 (1.0), +18.4 (1.1), -1.8 (``torun_iq64``)
+     - 0, 0, -0.0073
+     - +12.7, +12.7, +12.4 (FF, sign-off)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 19,285 and 24,660
+     - records Whole sign-off and Derivative torun_iq64 (SIGNOFF PASS for
+       both releases, SIGNOFF OPEN for ``torun_iq64``)

@@ -424,5 +424,19 @@ The rebuilt final DEFs of releases 1.0 and 1.1 equal the digests committed
 in ``runs/release_defs.sha256``, and every figure of both configurations
 equals that of bc1944d (the rows of ``runs/signoff.csv`` are unchanged). The
 lock check was not applicable in either run, because the clone had no locked
-files beside it when the runs began. ``signoff lock`` in the same clone,
-with them in place, printed ``LOCK PASS``, and the lock check passes in CI.
+files beside it when the runs began.
+
+Both targets ran again from a clean checkout of 3c9036b, with the locked
+files beside it. ``make signoff`` passed all 25 steps in 3,746 s:
+
+.. code-block:: text
+
+   PASS digests (1 s)
+   SIGNOFF PASS torun_iq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS torun_iq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   25 passed, 0 failed
+
+``make iq64-signoff`` in the same checkout rebuilt the derivative's final
+DEF byte for byte and ended in ``SIGNOFF OPEN torun_iq64 (not signed off):
+26 passed; open: slack, electrical``, with its nine own steps passing in
+72.6 minutes. No figure of ``runs/signoff.csv`` changed.
