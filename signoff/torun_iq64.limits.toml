@@ -109,3 +109,8 @@ max = 1
 [[goal]]
 figure = "bench_throttle_latency_cycles"
 max = 3
+
+# the frozen outline: 204.174 x 127.710 um, 1.6:1, at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26075.1
