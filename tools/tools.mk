@@ -52,7 +52,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SENSOR_LEF=$(abspath $(SENSOR_LEF)) SENSOR_LIB=$(abspath $(SENSOR_LIB)) YOSYS_DEPENDENCIES= \
 	SENSOR_FAST_LIB=$(abspath $(SENSOR_FAST_LIB)) \
 	PRE_RESIZE_TCL=$(CURDIR)/tools/place_price.tcl ROUTER_TCL=$(CURDIR)/tools/router.tcl \
-	CTS_BOUND="$(CTS_BOUND)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl
+	CTS_BOUND="$(CTS_BOUND)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl \
+	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/port_buffers.tcl KEEP_PORT_BUFFERS=$(KEEP_PORT_BUFFERS)
+
+# repairs may take out a port's buffer where that gains time, unless told to keep them all
+KEEP_PORT_BUFFERS ?= 0
 
 # laypnr's tree builder spends skew on timing unless bounded, in ps
 CTS_BOUND := -max_skew 30
