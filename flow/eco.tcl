@@ -89,6 +89,50 @@ set after $before
 set setup_margin 5
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# first-level scan-enable drivers, sized for the wire of their cluster. The clusters are formed
+# at the first global placement and spread as later steps move their flops, and their buffers
+# are kept from repair. A driver whose worst load sees more than 270 ps of slew at SS (the
+# specification's 320 less a margin for the sign-off extraction) steps up in size until it
+# sees less. The don't-touch mark that keeps repair off the buffer is lifted for the swap.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+proc size_scan_enable {limit} {
+  set sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+    BUFx16f_ASAP7_75t_R}
+  set resized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match scan_en_l0_*_buf [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set before [worst_load_slew $net]
+    set master [[$inst getMaster] getName]
+    while {[worst_load_slew $net] > $limit} {
+      set next [lindex $sizes [expr {[lsearch -exact $sizes [[$inst getMaster] getName]] + 1}]]
+      if {$next eq ""} {
+        break
+      }
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      $inst setDoNotTouch 1
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend resized [format "%s %s -> %s, %.1f -> %.1f ps" [$inst getName] $master \
+        [[$inst getMaster] getName] $before [worst_load_slew $net]]
+    }
+  }
+  return $resized
+}
+
 source $::env(FASTROUTE_TCL)
 set cells_before [cell_places]
 set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
@@ -105,6 +149,9 @@ for {set round 1} {$round <= 5} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -skip_vt_swap {*}$::env(ECO_SETUP_ARGS)
   unset_case_analysis [get_ports scan_en]
+  if {$round == 1} {
+    set scan_enable_sized [size_scan_enable 270]
+  }
   repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS)
 
   # legalize new, resized and moved cells
@@ -216,6 +263,10 @@ puts $file ""
 puts $file "setup margin $setup_margin ps, hold margin $hold_margin ps"
 puts $file "router violations $route_faults, unrouted nets [llength $unrouted]"
 puts $file "rounds $rounds, touched nets [dict size $touched], time [expr {[clock seconds] - $started}] s"
+puts $file "scan enable drivers resized [llength $scan_enable_sized]"
+foreach line $scan_enable_sized {
+  puts $file "  $line"
+}
 puts $file ""
 set added 0
 set resized 0
