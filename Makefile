@@ -135,7 +135,8 @@ IQ64_SOURCE := $(IQ64_BUILD)/source
 IQ64_PATCHES := $(sort $(wildcard iq64/*.patch))
 IQ64_RTL_FILES := $(addprefix $(IQ64_SOURCE)/,$(patsubst rtl/torun_iq.sv,rtl/$(IQ64).sv,$(RTL_FILES)))
 IQ64_MAKE = $(MAKE) --no-print-directory DESIGN=$(IQ64) ENTRIES=64 FLOW_BUILD=$(IQ64_BUILD)/flow \
-  RTL_FILES="$(IQ64_RTL_FILES)" FUNC_SDC=$(IQ64_SOURCE)/constraints/func.sdc KEEP_PORT_BUFFERS=1
+  RTL_FILES="$(IQ64_RTL_FILES)" FUNC_SDC=$(IQ64_SOURCE)/constraints/func.sdc KEEP_PORT_BUFFERS=1 \
+  CTS_VT=SL
 
 .PHONY: iq64-source iq64-synth iq64-place iq64-ir-place iq64-equiv iq64-gds iq64-pictures
 iq64-source:

@@ -66,10 +66,12 @@ export CONSTRAINTS_SDC := $(SDC_FILE)
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 # a tree of LVT buffers is shorter, which cuts the on-chip variation between its branches.
-# The tree builder's own bound on skew comes in as CTS_BOUND.
+# CTS_VT = SL takes SLVT buffers, shorter again. The tree builder's own bound on skew comes in
+# as CTS_BOUND.
 CTS_BOUND ?= $(error CTS_BOUND is not set)
-export CTS_ARGS = -buf_list "BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
-  BUFx12f_ASAP7_75t_L" $(CTS_BOUND)
+CTS_VT ?= L
+export CTS_ARGS = -buf_list "BUFx4f_ASAP7_75t_$(CTS_VT) BUFx6f_ASAP7_75t_$(CTS_VT) BUFx8_ASAP7_75t_$(CTS_VT) \
+  BUFx10_ASAP7_75t_$(CTS_VT) BUFx12f_ASAP7_75t_$(CTS_VT)" $(CTS_BOUND)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
