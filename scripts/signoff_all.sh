@@ -27,13 +27,14 @@ release10=build/flow/results/asap7/torun_iq/eco
 release11=build/flow/results/asap7/torun_iq/eco1
 reports11=build/flow/reports/asap7/torun_iq/eco1
 
+# the derivative's whole run beside the releases', in a log of its own. Its sign-off takes
+# four cores and the releases' eight, which fits the memory of one machine.
+scripts/signoff_iq64.sh > "$log_dir/iq64.log" 2>&1 &
+derivative=$!
+
 # release 1.0 from a clean build, then the functional ECO of release 1.1 on its database
 step layout make gds
 step layout_eco1 make eco1-gds
-
-# both final DEFs against their committed digests, and the comparison failing on a changed one
-step digests scripts/check_digests.sh
-step digests_faults bash tests/cases/digests/run.sh
 
 # the sign-off command on both configurations. It exits 0 while items stay open in the
 # pending list, so only its verdict signs off.
@@ -67,6 +68,17 @@ step eco1_faults bash tests/cases/eco1/run.sh
 step views make views
 step check_views make check-views
 step liberty_budget python3 scripts/liberty_budget.py
+
+# the derivative's run, then the final DEFs of all three against their committed digests,
+# and the comparison failing on a changed one
+start=$(date +%s)
+wait $derivative
+status=$?
+echo "DONE derivative, exit $status ($(( $(date +%s) - start )) s more)"
+grep -E "^(PASS|FAIL|DONE) |^SIGNOFF|^sign-off checks|^[0-9]+ passed" "$log_dir/iq64.log"
+step derivative test "$status" -eq 0
+step digests scripts/check_digests.sh
+step digests_faults bash tests/cases/digests/run.sh
 
 if [ -n "$failed_steps" ]; then
   echo "failed:$failed_steps"

@@ -29,17 +29,11 @@ final=build/iq64/flow/results/asap7/torun_iq64/eco
 step layout make iq64-gds
 step ir_place make iq64-ir-place
 
-# the sign-off command over every check, at four jobs since a whole run of this size takes
-# most of the memory at eight. The derivative is not signed off yet, so a failed
-# check is reported but fails no step here. The run must reach its verdict.
-start=$(date +%s)
-signoff run signoff/torun_iq64.toml -j 4 --record > "$log_dir/signoff.log" 2>&1
-status=$?
-echo "DONE signoff, exit $status ($(( $(date +%s) - start )) s)"
+# the sign-off command over every check with the release bars, so that nothing may stay
+# open, at four jobs since a whole run of this size takes most of the memory at eight
+step signoff signoff run signoff/torun_iq64.toml --release -j 4 --record
 grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" "$log_dir/signoff.log"
-step signoff_verdict grep -qE "^SIGNOFF (PASS|OPEN|FAIL) torun_iq64[ :]" "$log_dir/signoff.log"
-failed_checks=$(grep -E "^(FAIL|ERROR) " "$log_dir/signoff.log" | awk '{print $2}' | paste -sd' ' -)
-echo "sign-off checks failed: ${failed_checks:-none}"
+step signoff_verdict grep -q "^SIGNOFF PASS torun_iq64:" "$log_dir/signoff.log"
 
 # own checks of the derivative's layout, with its own targets
 own="env DESIGN=torun_iq64"
