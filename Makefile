@@ -169,6 +169,11 @@ iq64-pictures: iq64-gds
 	$(IQ64_MAKE) picture
 	$(IQ64_MAKE) picture-routed ROUTED_DEF=$(IQ64_BUILD)/flow/results/asap7/$(IQ64)/eco/6_final.def
 
+# proofs that the derivative's surviving mutants change no output, and the cases that must fail
+.PHONY: iq64-mutants
+iq64-mutants: iq64-source
+	tests/mutants/run.sh $(IQ64_BUILD)/mutants
+
 # the derivative from this checkout to GDS, the whole sign-off run and the project's own checks
 .PHONY: iq64-signoff
 iq64-signoff:
