@@ -80,3 +80,122 @@ lines and branches covered       100%, 100%      100%, 100%      100%, 100%
 ================================ =============== =============== ===============
 
 The survivors of e17d88d are the three argued above.
+
+Derivative torun_iq64
+---------------------
+
+The mutant check of the derivative (``signoff run signoff/torun_iq64.toml
+--only mutants -j 2`` on ebcb289) caught 27 of 30 mutants over all modules
+(90%, the bar is 85%) and 20 of 20 in control logic. Its own proofs of the
+three survivors ran out of time, so the command still lists them as survivors.
+They are the release's three, at the line numbers of the derivative's patched
+copy:
+
+.. code-block:: text
+
+   PASS  mutants      3 of 3 items passed, 551 s
+   survivor 1 (all): iq_credit.sv:219: u_credit.visit_headroom[0] inverted in
+     'visit_headroom[v] >= 3'(j)', in the logic of u_credit.visit_given
+   survivor 6 (all): iq_payload.sv:28: u_payload.g_bank[2].g_port[1].u_ram.read_enable stuck at 1
+   survivor 8 (all): iq_regs.sv:58: u_ring_node.request_write stuck at 0 in
+     '!request_write', in the logic of u_regs.read_access
+
+None of the three can change an output under the conditions given below, so
+no test can catch them and the bench is unchanged. ``make iq64-mutants``
+proves each one (``tests/mutants/run.sh``). The mutant is a patch of the
+derivative's copy, Yosys builds a miter of the copy and the mutant, and ABC
+proves that no output of the miter can differ, with dprove or pdr, both
+unbounded. Every run starts from registers at zero, as the sign-off command's
+own proofs do. Each proof has a case that must fail, in which the mutant is
+moved to where it reaches an output, or the environment is allowed one step
+beyond the specification. Each such case ends in a counterexample.
+
+Survivor 1 is the comparison by which visit 3 counts the earlier visits of
+round 3, fed with visit 0's headroom. Round 3 gives visit 3 a credit only with
+a headroom of 3 or more, and the inverted bit changes the comparison only when
+visit 0's headroom is 2 or 3. Rounds 1 and 2 have then given visits 0 and 3
+two credits each, which is the most that a cycle grants, so the count of
+earlier visits never decides. The proof takes ``iq_credit`` at 64 entries with
+every input free. The same inversion in round 1 changes ``credit_count`` in
+the third cycle.
+
+Survivor 6 makes the payload copy of bank 2 for port 1 read in every cycle. The
+issue register of port 1 takes its payload only in a cycle with
+``read_valid[1]``, which follows a pick on port 1. When ``read_bank[1]`` then
+selects bank 2, that pick enabled the same read of the same row at the same
+edge, and the writes do not depend on the read enable. Any other bank does not
+select the copy. The proof takes ``iq_payload`` with its sixteen macro models
+(the bench's model of ``fakeregfile_32x46``) and ``iq_issue``, with every input
+free but ``scan_en``. That pin is held low, as in the functional mode and as
+the sign-off's netlist runs hold it. With ``scan_en`` free, the issue register
+takes the copy's output in every cycle, and the case fails in frame 5. The
+kit's clock gate is modelled by its function (a latch open while the clock is
+low, then an AND with the clock), because Yosys can't read the kit's model.
+
+Survivor 8 lets a write load the core's read-data register too. The ring side
+takes that register only while it sees the acknowledge of a read, and the core
+raises the acknowledge only after it has performed the access, so the read has
+loaded the register again by then. That argument holds only if the ring side
+never takes a late acknowledge of an earlier request as a read's own. A core
+reset can withdraw a request that the core still carries out as it leaves
+reset, and the acknowledge of that access then reaches the ring side late. The
+ring node raises its next request four ring cycles or more after the last,
+because packets for this node start at least eight ring cycles apart (Register
+ring, Spacing) and request in their cycles 2 to 6. By then the late
+acknowledge has reached the output of the synchronizer and holds the next
+request back.
+
+The proof of survivor 8 has two parts. ``ring_node_check`` proves of
+``ring_node`` alone, with packets for the node eight ring cycles apart and
+every other input free, the rules by which its request rises, falls and holds
+its kind, address and data, including four ring cycles or more between rises.
+``ring_environment`` then drives ``iq_regs`` and its mutant from a requester
+that keeps exactly those rules and is free otherwise. A step is half a core
+cycle, and the ring half cycle is three or four steps, which covers the
+specified 4.0 ns against 1.176 ns at every phase. Both resets are applied at
+power-up, ``rst_n`` stays low for eight core cycles or more and ``ring_rst_n``
+for four ring cycles or more, and the core-side inputs are free. Every output
+of ``iq_regs`` must agree in every step, and the read data whenever the ring
+side sees the acknowledge of a read, which is the only condition under which
+``ring_node`` takes it (``ring_node.sv``, line 139). With packets seven ring
+cycles apart the rule of four cycles fails in frame 10. With a requester that
+may rise three ring cycles after the last, the read data differs in frame 59.
+In that trace a write rises in the ring cycle in which the ring side first sees
+a core reset. The core carries it out as it leaves reset, the ring side
+withdraws it, and a read that rises three ring cycles later takes its late
+acknowledge while the mutant's register holds the written value.
+
+A first attempt compared two whole copies of ``ring_node`` and ``iq_regs``
+under ring traffic with the spacing rules (827 latches). After ten minutes
+pdr was still open at frame 93 and interpolation had left it undecided, so it
+was replaced by the two parts above.
+
+The run of ``make iq64-mutants`` on 75f0ed4 with Yosys 0.69 and its ABC took
+6 minutes on one core:
+
+============================ ============================== ====== ======== ================ =======
+Case                         Change                         Engine Latches  Result           Time
+============================ ============================== ====== ======== ================ =======
+credit_visit                 survivor 1                     dprove 242      proved           1 s
+credit_visit_round1          inversion in round 1           bmc3   242      frame 2          1 s
+payload_read_enable          survivor 6                     dprove 49,274   proved           62 s
+payload_read_enable_scan     survivor 6, scan_en free       bmc3   49,274   frame 5          2 s
+ring_node                    rules of the ring node         pdr    117      proved           1 s
+ring_node_packets7           packets 7 ring cycles apart    bmc3   117      frame 10         0 s
+regs_read_access             survivor 8                     pdr    266      proved           165 s
+regs_read_access_rise3       survivor 8, rises 3 apart      bmc3   266      frame 59         0 s
+============================ ============================== ====== ======== ================ =======
+
+.. code-block:: text
+
+   credit_visit            Networks are equivalent.  Time =     0.63 sec
+   payload_read_enable     Networks are equivalent.  Time =    45.88 sec
+   ring_node               Property proved.  Time =     0.32 sec
+   regs_read_access        Property proved.  Time =   165.24 sec
+   regs_read_access_rise3  Output 0 of miter "check" was asserted in frame 59.
+
+The sign-off command still counts the three as survivors, because only its own
+proofs replace a mutant. The proofs cover the functional mode only, from
+registers at zero, and were run on the derivative's copy, not on the release's.
+Neither the bench nor its patch changed, so the bench and coverage checks were
+not run again.
