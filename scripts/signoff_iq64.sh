@@ -43,6 +43,7 @@ step vt_mix $own openroad -exit -no_init -threads 4 scripts/check_vt_mix.tcl
 step vt_mix_final $own DEF=$final/6_final.def openroad -exit -no_init -threads 4 scripts/check_vt_mix.tcl
 step scan_shift $own scripts/scan_shift.sh $final/6_final.v build/iq64_checks/shift_final
 step reset_sim $own scripts/reset_sim.sh $final/6_final.v build/iq64_checks/reset_final
+step mutant_proofs make iq64-mutants
 
 echo "verdict: $(grep -E "^SIGNOFF " "$log_dir/signoff.log" | tail -1)"
 if [ -n "$failed_steps" ]; then
