@@ -14,8 +14,29 @@ SENSOR_LIB ?= views/droop_sensor_ss.lib
 SENSOR_FAST_LIB ?= views/droop_sensor_ff.lib
 
 .PHONY: all synth floorplan place cts route final eco gds eco1-gds picture picture-routed ci-flow equiv clean-flow FORCE
+.DELETE_ON_ERROR:
 
 all: place
+
+# Every stage depends only on a manifest of its inputs: the settings given to it and the
+# sha256 of each file that it reads, the previous stage's database included. The manifest is
+# written again only when that content changes, so the stage runs again exactly then, and a
+# file that is only touched changes nothing. Manifests are also written under make -n, which
+# then lists the stages that would run.
+manifest = +@scripts/stage_inputs.sh $@ '$(strip $(1))' $(filter-out FORCE,$^)
+
+# files that each stage of the layout reads besides the previous stage's database. The tools'
+# own hooks are listed in tools.mk.
+FLOW_FILES = flow/config.mk $(SENSOR_LEF) $(SENSOR_LIB) $(SENSOR_FAST_LIB)
+FLOORPLAN_FILES = $(FLOW_FILES) $(FUNC_SDC) flow/check_sdc.tcl flow/floorplan.tcl flow/scan.tcl \
+	flow/macros.tcl flow/pdn.tcl flow/pdn_bridge.tcl flow/check_supply.tcl
+PLACE_FILES = $(FLOW_FILES) flow/scan.tcl flow/pins.tcl flow/repair_place.tcl flow/report_place.tcl \
+	flow/check_supply.tcl
+CTS_FILES = $(FLOW_FILES) $(FUNC_SDC) flow/cts.tcl flow/post_cts.tcl flow/summary.tcl
+GRT_FILES = $(FLOW_FILES) flow/pre_route.tcl flow/report_route.tcl flow/summary.tcl
+ROUTE_FILES = $(FLOW_FILES)
+FINAL_FILES = $(FLOW_FILES) flow/final.tcl flow/report_final.tcl flow/summary.tcl
+ECO_FILES = $(FLOW_FILES) $(FUNC_SDC) flow/eco.tcl
 
 include tools/tools.mk
 
@@ -110,17 +131,26 @@ ECO1_BUILD := $(BUILD)/eco1
 ECO1_SOURCE := $(ECO1_BUILD)/source
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_RTL_FILES := $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
+SOURCE_FILES := $(sort $(shell find rtl tb constraints -type f))
 
-.PHONY: eco1-source eco1-synth
-eco1-source:
-	rm -rf $(ECO1_BUILD)/source.new
+$(ECO1_BUILD)/source.sha256: $(filter rtl/% tb/%,$(SOURCE_FILES)) $(ECO1_PATCHES) FORCE
+	$(call manifest)
+
+# the log lists the files that the patches changed
+$(ECO1_SOURCE).log: $(ECO1_BUILD)/source.sha256
+	rm -rf $(ECO1_BUILD)/source.new $@.new
 	mkdir -p $(ECO1_BUILD)/source.new $(ECO1_SOURCE)
 	cp -r rtl tb $(ECO1_BUILD)/source.new/
 	for patch in $(ECO1_PATCHES); do \
-	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_BUILD)/source.new < $$patch || exit 1; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO1_BUILD)/source.new < $$patch >> $@.new \
+	    || { cat $@.new; exit 1; }; \
 	done
 	rsync -rc --delete $(ECO1_BUILD)/source.new/ $(ECO1_SOURCE)/
 	rm -rf $(ECO1_BUILD)/source.new
+	mv $@.new $@
+
+.PHONY: eco1-source eco1-synth
+eco1-source: $(ECO1_SOURCE).log
 
 eco1-synth: eco1-source
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_BUILD)/synth RTL_FILES="$(ECO1_RTL_FILES)"
@@ -137,16 +167,23 @@ IQ64_RTL_FILES := $(addprefix $(IQ64_SOURCE)/,$(patsubst rtl/torun_iq.sv,rtl/$(I
 IQ64_MAKE = $(MAKE) --no-print-directory DESIGN=$(IQ64) ENTRIES=64 FLOW_BUILD=$(IQ64_BUILD)/flow \
   RTL_FILES="$(IQ64_RTL_FILES)" FUNC_SDC=$(IQ64_SOURCE)/constraints/func.sdc KEEP_PORT_BUFFERS=1
 
-.PHONY: iq64-source iq64-synth iq64-place iq64-ir-place iq64-equiv iq64-gds iq64-pictures
-iq64-source:
-	rm -rf $(IQ64_BUILD)/source.new
+$(IQ64_BUILD)/source.sha256: $(SOURCE_FILES) $(ECO1_PATCHES) $(IQ64_PATCHES) FORCE
+	$(call manifest)
+
+$(IQ64_SOURCE).log: $(IQ64_BUILD)/source.sha256
+	rm -rf $(IQ64_BUILD)/source.new $@.new
 	mkdir -p $(IQ64_BUILD)/source.new $(IQ64_SOURCE)
 	cp -r rtl tb constraints $(IQ64_BUILD)/source.new/
 	for patch in $(ECO1_PATCHES) $(IQ64_PATCHES); do \
-	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(IQ64_BUILD)/source.new < $$patch || exit 1; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(IQ64_BUILD)/source.new < $$patch >> $@.new \
+	    || { cat $@.new; exit 1; }; \
 	done
 	rsync -rc --delete $(IQ64_BUILD)/source.new/ $(IQ64_SOURCE)/
 	rm -rf $(IQ64_BUILD)/source.new
+	mv $@.new $@
+
+.PHONY: iq64-source iq64-synth iq64-place iq64-ir-place iq64-equiv iq64-gds iq64-pictures
+iq64-source: $(IQ64_SOURCE).log
 
 iq64-synth: iq64-source
 	$(IQ64_MAKE) synth

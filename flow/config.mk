@@ -84,18 +84,3 @@ export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export GDS_ALLOW_EMPTY = fakeregfile_32x46|droop_sensor
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_final.tcl
-
-# a changed hook restarts its own stage
-stage_results = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
-$(stage_results)/1_synth.odb: $(FLOW_DIR)/check_sdc.tcl
-$(stage_results)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl
-$(stage_results)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/check_supply.tcl
-$(stage_results)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan.tcl
-$(stage_results)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
-$(stage_results)/3_4_place_resized.odb: $(FLOW_DIR)/repair_place.tcl $(PRE_RESIZE_TCL)
-$(stage_results)/3_5_place_dp.odb: $(FLOW_DIR)/report_place.tcl
-$(stage_results)/4_1_cts.odb: $(FLOW_DIR)/config.mk $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/summary.tcl $(ROUTER_TCL)
-$(stage_results)/5_1_grt.odb: $(FLOW_DIR)/pre_route.tcl $(FLOW_DIR)/report_route.tcl $(FLOW_DIR)/summary.tcl
-$(stage_results)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
-$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(FLOW_DIR)/final.tcl \
-  $(FLOW_DIR)/report_final.tcl $(FLOW_DIR)/summary.tcl
