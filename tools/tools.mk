@@ -11,49 +11,42 @@ SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/$(DESIGN)/base
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/$(DESIGN)/base
+MANIFESTS := $(FLOW_BUILD)/manifests
 
-# synthesis, rebuilt when the entry count changes
-$(SYNTH_DIR)/entries: FORCE
-	@mkdir -p $(@D)
-	@echo $(ENTRIES) | cmp -s - $@ || echo $(ENTRIES) > $@
-
-# the RTL is copied first, so that the equivalence check reads what synthesis read
+# synthesis, on a copy of the RTL so that the equivalence check reads what synthesis read
 SYNTH_RTL := $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+SYNTH_SETTINGS = DESIGN=$(DESIGN) ENTRIES=$(ENTRIES) SYNTH_THREADS=$(SYNTH_THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC_HELPER_DIR=$(SDC_HELPER_DIR)
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SENSOR_LIB) $(SENSOR_LEF) $(SYNTH_DIR)/entries
+$(SYNTH_DIR)/inputs.sha256: tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) $(SENSOR_LIB) $(SENSOR_LEF) FORCE
+	$(call manifest,$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
-	SYNTH_DIR=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	SYNTH_RTL="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(abspath $(FUNC_SDC)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	SENSOR_LIB=$(abspath $(SENSOR_LIB)) SENSOR_LEF=$(abspath $(SENSOR_LEF)) ENTRIES=$(ENTRIES) DESIGN=$(DESIGN) \
+	SYNTH_DIR=$(abspath $(SYNTH_DIR)) SYNTH_RTL="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
+	SENSOR_LIB=$(abspath $(SENSOR_LIB)) SENSOR_LEF=$(abspath $(SENSOR_LEF)) $(SYNTH_SETTINGS) \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 	touch $@
 
-# place and route flow; gatesyn's netlist stands in for the flow's own synthesis, whose
-# stamp is kept older than the netlist so that the flow never runs it
-$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil:
-	@mkdir -p $(@D)
-	@touch -d 2000-01-01 $@
-
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) FORCE
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
-
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC) FORCE
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
-
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN=$(DESIGN) WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+# place and route flow, with gatesyn's netlist in place of the flow's own synthesis. Each
+# stage is started by the flow's do- target, which runs its steps without looking at file
+# dates, and the manifest of its inputs decides whether it runs.
+FLOW_SETTINGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN=$(DESIGN) WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
 	SENSOR_LEF=$(abspath $(SENSOR_LEF)) SENSOR_LIB=$(abspath $(SENSOR_LIB)) YOSYS_DEPENDENCIES= \
-	SENSOR_FAST_LIB=$(abspath $(SENSOR_FAST_LIB)) \
-	PRE_RESIZE_TCL=$(CURDIR)/tools/place_price.tcl ROUTER_TCL=$(CURDIR)/tools/router.tcl \
-	CTS_BOUND="$(CTS_BOUND)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl \
-	PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/port_buffers.tcl KEEP_PORT_BUFFERS=$(KEEP_PORT_BUFFERS)
+	SENSOR_FAST_LIB=$(abspath $(SENSOR_FAST_LIB))
+PLACE_SETTINGS = PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/port_buffers.tcl KEEP_PORT_BUFFERS=$(KEEP_PORT_BUFFERS) \
+	PRE_RESIZE_TCL=$(CURDIR)/tools/place_price.tcl
+CTS_SETTINGS = ROUTER_TCL=$(CURDIR)/tools/router.tcl CTS_BOUND="$(CTS_BOUND)"
+ROUTE_SETTINGS = POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl
+
+# a do- target runs its steps as goals of one make, which must never run side by side
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(FLOW_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
 # repairs may take out a port's buffer where that gains time, unless told to keep them all
 KEEP_PORT_BUFFERS ?= 0
@@ -61,43 +54,87 @@ KEEP_PORT_BUFFERS ?= 0
 # laypnr's tree builder spends skew on timing unless bounded, in ps
 CTS_BOUND := -max_skew 30
 
-FLOW_INPUTS = $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+# a DEF beside a stage's database, and the netlist too where EXPORT_NETLIST is given
+export_def = EXPORT_ODB=$(FLOW_RESULTS)/$(1).odb EXPORT_DEF=$(FLOW_RESULTS)/$(1).def $(2) \
+	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) tools/export.tcl > $(FLOW_LOGS)/export_$(1).log 2>&1 \
+	|| { tail -20 $(FLOW_LOGS)/export_$(1).log; exit 1; }
 
-# a DEF beside each stage's database, and the netlist of the placed design
-$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
-	EXPORT_ODB=$< EXPORT_DEF=$@ $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) tools/export.tcl \
-	  > $(FLOW_LOGS)/export_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/export_$*.log; exit 1; }
+# floorplan, from the synthesized netlist and the functional constraints
+$(MANIFESTS)/base/floorplan.sha256: $(SYNTH_NETLIST) $(FLOORPLAN_FILES) tools/export.tcl FORCE
+	$(call manifest,$(FLOW_SETTINGS))
 
-$(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
-	EXPORT_ODB=$< EXPORT_DEF=$(FLOW_RESULTS)/3_place.def EXPORT_NETLIST=$@ \
-	$(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) tools/export.tcl \
-	  > $(FLOW_LOGS)/export_3_place_netlist.log 2>&1 || { tail -20 $(FLOW_LOGS)/export_3_place_netlist.log; exit 1; }
+$(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 2_floorplan.sdc 2_floorplan.def) &: $(MANIFESTS)/base/floorplan.sha256
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call export_def,2_floorplan)
 
-.PHONY: flow-floorplan flow-place
-flow-floorplan: $(FLOW_INPUTS)
-	$(ORFS) floorplan
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.def
+# placement, with the DEF after global placement and the netlist of the placed design
+$(MANIFESTS)/base/place.sha256: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(PLACE_FILES) \
+  tools/port_buffers.tcl tools/place_price.tcl tools/export.tcl FORCE
+	$(call manifest,$(FLOW_SETTINGS) $(PLACE_SETTINGS))
 
-flow-place: $(FLOW_INPUTS)
-	$(ORFS) place
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_3_place_gp.def \
-	  $(FLOW_RESULTS)/3_place.v
+$(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.sdc 3_place.def 3_place.v 3_3_place_gp.def) &: \
+  $(MANIFESTS)/base/place.sha256
+	$(ORFS) do-place
+	$(call export_def,3_3_place_gp)
+	$(call export_def,3_place,EXPORT_NETLIST=$(FLOW_RESULTS)/3_place.v)
 
-# clock tree, routing and GDS, each stage with its DEF; a stage whose inputs changed starts again
-.PHONY: flow-cts flow-route flow-final flow-gds
-flow-cts: flow-place
-	$(ORFS) cts
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_cts.def
+# clock tree
+$(MANIFESTS)/base/cts.sha256: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(CTS_FILES) \
+  tools/router.tcl tools/export.tcl FORCE
+	$(call manifest,$(FLOW_SETTINGS) $(CTS_SETTINGS))
 
-flow-route: flow-cts
-	$(ORFS) route
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/5_route.def
+$(addprefix $(FLOW_RESULTS)/,4_cts.odb 4_cts.sdc 4_cts.def) &: $(MANIFESTS)/base/cts.sha256
+	$(ORFS) do-cts
+	$(call export_def,4_cts)
 
-flow-final: flow-route
-	$(ORFS) $(addprefix $(CURDIR)/$(FLOW_RESULTS)/,6_final.def 6_final.v 6_final.sdc)
+# global route
+$(MANIFESTS)/base/grt.sha256: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(GRT_FILES) tools/export.tcl FORCE
+	$(call manifest,$(FLOW_SETTINGS))
 
-flow-gds: flow-final
-	$(ORFS) gds
+$(addprefix $(FLOW_RESULTS)/,5_1_grt.odb 5_1_grt.sdc 5_1_grt.def) &: $(MANIFESTS)/base/grt.sha256
+	$(ORFS) do-grt
+	$(call export_def,5_1_grt)
+
+# detailed route and filler cells
+$(MANIFESTS)/base/route.sha256: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(ROUTE_FILES) \
+  tools/route_repair.tcl tools/export.tcl FORCE
+	$(call manifest,$(FLOW_SETTINGS) $(ROUTE_SETTINGS))
+
+$(addprefix $(FLOW_RESULTS)/,5_route.odb 5_route.sdc 5_route.def) &: $(MANIFESTS)/base/route.sha256
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call export_def,5_route)
+
+# metal fill and the final report with its extraction
+final_results = $(addprefix $(1)/,6_final.odb 6_final.def 6_final.v 6_final.spef)
+
+$(MANIFESTS)/base/final.sha256: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FINAL_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS))
+
+$(call final_results,$(FLOW_RESULTS)) $(FLOW_RESULTS)/6_final.sdc &: $(MANIFESTS)/base/final.sha256
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# GDS merge of the final DEF, which the releases take from their ECO variants
+$(MANIFESTS)/base/gds.sha256: $(FLOW_RESULTS)/6_final.def $(FLOW_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/6_final.gds: $(MANIFESTS)/base/gds.sha256
+	$(ORFS) do-gds
+
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-gds
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.def
+
+flow-place: $(FLOW_RESULTS)/3_place.v
+
+flow-cts: $(FLOW_RESULTS)/4_cts.def
+
+flow-route: $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/5_route.def
+
+flow-final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.sdc
+
+flow-gds: $(FLOW_RESULTS)/6_final.gds
 
 # equivalence of the placed netlist with the RTL: eqcheck refuses linked paths and inputs in
 # its working folder, so it runs in the real build folder with its inputs one folder below
@@ -176,63 +213,71 @@ ECO1_LOGS := $(FLOW_BUILD)/logs/asap7/torun_iq/$(ECO1_VARIANT)
 ECO_SETUP_ARGS := -skip_cell_moves -skip_placing_again
 ECO_HOLD_ARGS := -skip_cell_moves -skip_placing_again -hold_missed_only
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT_ODB=$(abspath $<) \
-	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > /dev/null \
+# each run of the ECO script names its variant and its input database
+eco_run = FLOW_VARIANT=$(1) ECO_INPUT_ODB=$(abspath $(2)) \
+	ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
+	RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(MANIFESTS)/$(ECO_VARIANT)/eco.sha256: $(FLOW_RESULTS)/6_final.odb $(ECO_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS) $(call eco_run,$(ECO_VARIANT),$(FLOW_RESULTS)/6_final.odb))
+
+$(addprefix $(ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc) &: $(MANIFESTS)/$(ECO_VARIANT)/eco.sha256
+	$(ORFS) $(call eco_run,$(ECO_VARIANT),$(FLOW_RESULTS)/6_final.odb) run > /dev/null \
 	  || { tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb flow/final.tcl flow/report_final.tcl flow/summary.tcl
+$(MANIFESTS)/$(ECO_VARIANT)/final.sha256: $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(FINAL_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS) FLOW_VARIANT=$(ECO_VARIANT))
+
+$(call final_results,$(ECO_RESULTS)) &: $(MANIFESTS)/$(ECO_VARIANT)/final.sha256
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+$(MANIFESTS)/$(ECO_VARIANT)/gds.sha256: $(ECO_RESULTS)/6_final.def $(FLOW_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS) FLOW_VARIANT=$(ECO_VARIANT))
+
+$(ECO_RESULTS)/6_final.gds: $(MANIFESTS)/$(ECO_VARIANT)/gds.sha256
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 .PHONY: flow-eco flow-eco-gds
-flow-eco: flow-final
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.def
+flow-eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.sdc
 
-flow-eco-gds: flow-eco
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+flow-eco-gds: $(ECO_RESULTS)/6_final.gds
 
 # hand-off views of release 1.1, written from the routed database of the functional ECO.
 # VIEWS_INPUT=$(ECO_RESULTS) gives those of release 1.0, and any other finished results
-# folder is read as it is.
+# folder is read as it is. Every view is written again when any input of the views changes.
 VIEWS_INPUT ?= $(ECO1_RESULTS)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_THREADS := 4
-VIEWS_LAYOUT = $(if $(filter $(abspath $(ECO_RESULTS)),$(abspath $(VIEWS_INPUT))),flow-eco-gds) \
-	$(if $(filter $(abspath $(ECO1_RESULTS)),$(abspath $(VIEWS_INPUT))),flow-eco1-gds)
 VIEWS = $(addprefix $(VIEWS_DIR)/,torun_iq.gds torun_iq.v torun_iq.spef torun_iq.lef \
 	torun_iq_ss.lib torun_iq_tt.lib torun_iq_ff.lib torun_iq_func.sdc torun_iq_shift.sdc \
 	droop_sensor.lef droop_sensor_ss.lib droop_sensor_tt.lib droop_sensor_ff.lib droop_sensor.sv)
 
 VIEWS_RUN = $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_READ = VIEWS_ODB=$(abspath $(VIEWS_INPUT))/6_final.odb VIEWS_SPEF=$(abspath $(VIEWS_INPUT))/6_final.spef
-VIEWS_DATABASE = $(VIEWS_INPUT)/6_final.odb $(VIEWS_INPUT)/6_final.spef
+VIEWS_MANIFEST = $(VIEWS_LOGS)/inputs.sha256
+
+$(VIEWS_MANIFEST): $(addprefix $(VIEWS_INPUT)/6_final.,odb spef gds v) flow/config.mk $(FUNC_SDC) \
+  constraints/func.sdc constraints/shift.sdc flow/abstract.tcl flow/mode_sdc.tcl flow/timing_model.tcl \
+  $(wildcard views/droop_sensor*) rtl/droop_sensor.sv FORCE
+	$(call manifest,VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_THREADS=$(VIEWS_THREADS) $(FLOW_SETTINGS))
 
 .PHONY: flow-views
-flow-views: $(VIEWS_LAYOUT)
-	$(MAKE) --no-print-directory $(VIEWS)
+flow-views: $(VIEWS)
 
 # merged GDS, netlist and parasitics as the flow wrote them
-$(addprefix $(VIEWS_DIR)/torun_iq.,gds v spef): $(VIEWS_DIR)/torun_iq.%: $(VIEWS_INPUT)/6_final.%
-	@mkdir -p $(@D)
-	cp $< $@
+$(addprefix $(VIEWS_DIR)/torun_iq.,gds v spef): $(VIEWS_DIR)/torun_iq.%: $(VIEWS_MANIFEST)
+	cp $(VIEWS_INPUT)/6_final.$* $@
 
-$(VIEWS_DIR)/droop_sensor%: views/droop_sensor%
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS_DIR)/droop_sensor%: $(VIEWS_MANIFEST)
+	cp views/droop_sensor$* $@
 
-$(VIEWS_DIR)/droop_sensor.sv: rtl/droop_sensor.sv
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS_DIR)/droop_sensor.sv: $(VIEWS_MANIFEST)
+	cp rtl/droop_sensor.sv $@
 
-$(VIEWS_DIR)/torun_iq.lef: $(VIEWS_INPUT)/6_final.odb flow/abstract.tcl
-	@mkdir -p $(VIEWS_LOGS)
-	VIEWS_ODB=$(abspath $<) VIEWS_LEF=$(abspath $@) $(VIEWS_RUN) flow/abstract.tcl \
+$(VIEWS_DIR)/torun_iq.lef: $(VIEWS_MANIFEST)
+	VIEWS_ODB=$(abspath $(VIEWS_INPUT))/6_final.odb VIEWS_LEF=$(abspath $@) $(VIEWS_RUN) flow/abstract.tcl \
 	  > $(VIEWS_LOGS)/abstract.log 2>&1 || { tail -20 $(VIEWS_LOGS)/abstract.log; exit 1; }
 
 # cell libraries of each corner as the flow lists them. The flow has no typical list, so the
@@ -243,68 +288,75 @@ VIEWS_CELLS_ff := FAST_LIB_FILES
 VIEWS_MACROS_tt = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(abspath views/droop_sensor_tt.lib)
 
 .PRECIOUS: $(VIEWS_LOGS)/%.libs
-$(VIEWS_LOGS)/%.libs: flow/config.mk
-	@mkdir -p $(@D)
+$(VIEWS_LOGS)/%.libs: $(VIEWS_MANIFEST)
 	$(ORFS) print-$(VIEWS_CELLS_$*) | sed -n 's/^$(VIEWS_CELLS_$*): //p' > $@.new
 	test -s $@.new
 	$(if $(VIEWS_MACROS_$*),echo $(VIEWS_MACROS_$*) >> $@.new)
 	mv $@.new $@
 
 # one SDC for each mode, standing alone
-$(VIEWS_DIR)/torun_iq_%.sdc: constraints/%.sdc $(VIEWS_DATABASE) $(VIEWS_LOGS)/ss.libs flow/mode_sdc.tcl
-	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/ss.libs VIEWS_MODE=$* VIEWS_CONSTRAINTS=$(abspath $<) \
+$(VIEWS_DIR)/torun_iq_%.sdc: $(VIEWS_MANIFEST) $(VIEWS_LOGS)/ss.libs
+	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/ss.libs VIEWS_MODE=$* VIEWS_CONSTRAINTS=$(abspath constraints/$*.sdc) \
 	VIEWS_SDC=$(abspath $@) $(VIEWS_RUN) flow/mode_sdc.tcl \
 	  > $(VIEWS_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_$*.log; exit 1; }
 
 # a timing model for each corner, in a session of its own. The inputs' driving cell is left
 # out, since the model would count its delay into every arc.
-$(VIEWS_LOGS)/model.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@.new
+$(VIEWS_LOGS)/model.sdc: $(VIEWS_MANIFEST)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@.new
 	! grep -q set_driving_cell $@.new
 	mv $@.new $@
 
-$(VIEWS_DIR)/torun_iq_%.lib: $(VIEWS_LOGS)/model.sdc $(VIEWS_LOGS)/%.libs $(VIEWS_DATABASE) flow/timing_model.tcl
-	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/$*.libs VIEWS_CORNER=$* VIEWS_CONSTRAINTS=$(abspath $<) \
+$(VIEWS_DIR)/torun_iq_%.lib: $(VIEWS_MANIFEST) $(VIEWS_LOGS)/model.sdc $(VIEWS_LOGS)/%.libs
+	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/$*.libs VIEWS_CORNER=$* VIEWS_CONSTRAINTS=$(abspath $(VIEWS_LOGS)/model.sdc) \
 	VIEWS_LIB=$(abspath $@) $(VIEWS_RUN) flow/timing_model.tcl \
 	  > $(VIEWS_LOGS)/model_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$*.log; exit 1; }
 
 # functional ECO of release 1.1 on the routed database of release 1.0, in a flow variant of its
-# own, so that release 1.0 stays as it is. The timing ECO stage then runs on its database.
-$(ECO1_RESULTS)/eco1_points.tcl: $(ECO_RESULTS)/6_final.v scripts/eco1_points.py
-	@mkdir -p $(@D)
-	python3 scripts/eco1_points.py $< $@.new > $(@D)/eco1_points.log 2>&1 || { cat $(@D)/eco1_points.log; exit 1; }
-	cat $(@D)/eco1_points.log
-	mv $@.new $@
-
-# a damaged copy of the script runs as a variant of its own (tests/cases/eco1)
+# own, so that release 1.0 stays as it is. The timing ECO stage then runs on its database. A
+# damaged copy of the script runs as a variant of its own (tests/cases/eco1).
 ECO1_SCRIPT ?= flow/eco1.tcl
+ECO1_RUN = FLOW_VARIANT=$(ECO1_VARIANT) ECO1_INPUT_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) \
+	ECO1_POINTS=$(abspath $(ECO1_RESULTS)/eco1_points.tcl) \
+	RUN_SCRIPT=$(abspath $(ECO1_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco1
 
-$(ECO1_RESULTS)/6_0_eco1.odb: $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_points.tcl $(ECO1_SCRIPT)
-	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) ECO1_INPUT_ODB=$(abspath $<) \
-	  ECO1_POINTS=$(abspath $(ECO1_RESULTS)/eco1_points.tcl) \
-	  RUN_SCRIPT=$(abspath $(ECO1_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco1 run > /dev/null \
-	  || { tail -30 $(ECO1_LOGS)/6_0_eco1.log; exit 1; }
+$(MANIFESTS)/$(ECO1_VARIANT)/eco1.sha256: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v \
+  scripts/eco1_points.py $(ECO1_SCRIPT) $(FLOW_FILES) $(FUNC_SDC) FORCE
+	$(call manifest,$(FLOW_SETTINGS) $(ECO1_RUN))
 
-$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_0_eco1.odb flow/eco.tcl
-	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) ECO_INPUT_ODB=$(abspath $<) \
-	  ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > /dev/null \
+$(ECO1_RESULTS)/6_0_eco1.odb: $(MANIFESTS)/$(ECO1_VARIANT)/eco1.sha256
+	@mkdir -p $(@D)
+	python3 scripts/eco1_points.py $(ECO_RESULTS)/6_final.v $(@D)/eco1_points.tcl.new > $(@D)/eco1_points.log 2>&1 \
+	  || { cat $(@D)/eco1_points.log; exit 1; }
+	cat $(@D)/eco1_points.log
+	mv $(@D)/eco1_points.tcl.new $(@D)/eco1_points.tcl
+	$(ORFS) $(ECO1_RUN) run > /dev/null || { tail -30 $(ECO1_LOGS)/6_0_eco1.log; exit 1; }
+
+$(MANIFESTS)/$(ECO1_VARIANT)/eco.sha256: $(ECO1_RESULTS)/6_0_eco1.odb $(ECO_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS) $(call eco_run,$(ECO1_VARIANT),$(ECO1_RESULTS)/6_0_eco1.odb))
+
+$(addprefix $(ECO1_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc) &: $(MANIFESTS)/$(ECO1_VARIANT)/eco.sha256
+	$(ORFS) $(call eco_run,$(ECO1_VARIANT),$(ECO1_RESULTS)/6_0_eco1.odb) run > /dev/null \
 	  || { tail -30 $(ECO1_LOGS)/6_0_eco.log; exit 1; }
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
 
-$(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/6_1_fill.odb flow/final.tcl flow/report_final.tcl flow/summary.tcl
+$(MANIFESTS)/$(ECO1_VARIANT)/final.sha256: $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/6_1_fill.sdc \
+  $(FINAL_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS) FLOW_VARIANT=$(ECO1_VARIANT))
+
+$(call final_results,$(ECO1_RESULTS)) &: $(MANIFESTS)/$(ECO1_VARIANT)/final.sha256
 	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report
 
-$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.def
+$(MANIFESTS)/$(ECO1_VARIANT)/gds.sha256: $(ECO1_RESULTS)/6_final.def $(FLOW_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS) FLOW_VARIANT=$(ECO1_VARIANT))
+
+$(ECO1_RESULTS)/6_final.gds: $(MANIFESTS)/$(ECO1_VARIANT)/gds.sha256
 	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-gds
 
 .PHONY: flow-eco1 flow-eco1-gds
-flow-eco1: flow-eco
-	$(MAKE) --no-print-directory $(ECO1_RESULTS)/6_final.def
+flow-eco1: $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.sdc
 
-flow-eco1-gds: flow-eco1
-	$(MAKE) --no-print-directory $(ECO1_RESULTS)/6_final.gds
+flow-eco1-gds: $(ECO1_RESULTS)/6_final.gds
 
 # static drop at the placement from the flow's own power-grid analysis, each rail fed at the
 # bumps of the level's sign-off configuration, at the typical corner
