@@ -41,7 +41,7 @@ FLOW_SETTINGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN=$(DESIGN) WORK_HOM
 	SENSOR_FAST_LIB=$(abspath $(SENSOR_FAST_LIB))
 PLACE_SETTINGS = PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/port_buffers.tcl KEEP_PORT_BUFFERS=$(KEEP_PORT_BUFFERS) \
 	PRE_RESIZE_TCL=$(CURDIR)/tools/place_price.tcl
-CTS_SETTINGS = ROUTER_TCL=$(CURDIR)/tools/router.tcl CTS_BOUND="$(CTS_BOUND)"
+CTS_SETTINGS = ROUTER_TCL=$(CURDIR)/tools/router.tcl CTS_BOUND="$(CTS_BOUND)" CTS_VT=$(CTS_VT)
 ROUTE_SETTINGS = POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl
 
 # a do- target runs its steps as goals of one make, which must never run side by side
@@ -53,6 +53,9 @@ KEEP_PORT_BUFFERS ?= 0
 
 # laypnr's tree builder spends skew on timing unless bounded, in ps
 CTS_BOUND := -max_skew 30
+
+# threshold flavour of the clock tree's buffers
+CTS_VT ?= L
 
 # a DEF beside a stage's database, and the netlist too where EXPORT_NETLIST is given
 export_def = EXPORT_ODB=$(FLOW_RESULTS)/$(1).odb EXPORT_DEF=$(FLOW_RESULTS)/$(1).def $(2) \
