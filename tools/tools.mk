@@ -196,17 +196,19 @@ flow-eco: flow-final
 flow-eco-gds: flow-eco
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-# hand-off views of release 1.1, written from the routed database of the functional ECO.
+# hand-off views of the level's final layout, each named after the level: release 1.1's
+# functional ECO for torun_iq, and the timing ECO stage for any other level.
 # VIEWS_INPUT=$(ECO_RESULTS) gives those of release 1.0, and any other finished results
 # folder is read as it is.
-VIEWS_INPUT ?= $(ECO1_RESULTS)
+FINAL_RESULTS = $(if $(filter torun_iq,$(DESIGN)),$(ECO1_RESULTS),$(ECO_RESULTS))
+VIEWS_INPUT ?= $(FINAL_RESULTS)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_THREADS := 4
 VIEWS_LAYOUT = $(if $(filter $(abspath $(ECO_RESULTS)),$(abspath $(VIEWS_INPUT))),flow-eco-gds) \
 	$(if $(filter $(abspath $(ECO1_RESULTS)),$(abspath $(VIEWS_INPUT))),flow-eco1-gds)
-VIEWS = $(addprefix $(VIEWS_DIR)/,torun_iq.gds torun_iq.v torun_iq.spef torun_iq.lef \
-	torun_iq_ss.lib torun_iq_tt.lib torun_iq_ff.lib torun_iq_func.sdc torun_iq_shift.sdc \
+VIEWS = $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(DESIGN).lef \
+	$(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
 	droop_sensor.lef droop_sensor_ss.lib droop_sensor_tt.lib droop_sensor_ff.lib droop_sensor.sv)
 
 VIEWS_RUN = $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS)
@@ -218,7 +220,7 @@ flow-views: $(VIEWS_LAYOUT)
 	$(MAKE) --no-print-directory $(VIEWS)
 
 # merged GDS, netlist and parasitics as the flow wrote them
-$(addprefix $(VIEWS_DIR)/torun_iq.,gds v spef): $(VIEWS_DIR)/torun_iq.%: $(VIEWS_INPUT)/6_final.%
+$(addprefix $(VIEWS_DIR)/$(DESIGN).,gds v spef): $(VIEWS_DIR)/$(DESIGN).%: $(VIEWS_INPUT)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -230,7 +232,7 @@ $(VIEWS_DIR)/droop_sensor.sv: rtl/droop_sensor.sv
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/torun_iq.lef: $(VIEWS_INPUT)/6_final.odb flow/abstract.tcl
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_INPUT)/6_final.odb flow/abstract.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	VIEWS_ODB=$(abspath $<) VIEWS_LEF=$(abspath $@) $(VIEWS_RUN) flow/abstract.tcl \
 	  > $(VIEWS_LOGS)/abstract.log 2>&1 || { tail -20 $(VIEWS_LOGS)/abstract.log; exit 1; }
@@ -250,8 +252,8 @@ $(VIEWS_LOGS)/%.libs: flow/config.mk
 	$(if $(VIEWS_MACROS_$*),echo $(VIEWS_MACROS_$*) >> $@.new)
 	mv $@.new $@
 
-# one SDC for each mode, standing alone
-$(VIEWS_DIR)/torun_iq_%.sdc: constraints/%.sdc $(VIEWS_DATABASE) $(VIEWS_LOGS)/ss.libs flow/mode_sdc.tcl
+# one SDC for each mode, standing alone, from the constraints beside the level's functional ones
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(dir $(FUNC_SDC))%.sdc $(VIEWS_DATABASE) $(VIEWS_LOGS)/ss.libs flow/mode_sdc.tcl
 	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/ss.libs VIEWS_MODE=$* VIEWS_CONSTRAINTS=$(abspath $<) \
 	VIEWS_SDC=$(abspath $@) $(VIEWS_RUN) flow/mode_sdc.tcl \
 	  > $(VIEWS_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_$*.log; exit 1; }
@@ -264,7 +266,7 @@ $(VIEWS_LOGS)/model.sdc: $(FUNC_SDC)
 	! grep -q set_driving_cell $@.new
 	mv $@.new $@
 
-$(VIEWS_DIR)/torun_iq_%.lib: $(VIEWS_LOGS)/model.sdc $(VIEWS_LOGS)/%.libs $(VIEWS_DATABASE) flow/timing_model.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_LOGS)/model.sdc $(VIEWS_LOGS)/%.libs $(VIEWS_DATABASE) flow/timing_model.tcl
 	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/$*.libs VIEWS_CORNER=$* VIEWS_CONSTRAINTS=$(abspath $<) \
 	VIEWS_LIB=$(abspath $@) $(VIEWS_RUN) flow/timing_model.tcl \
 	  > $(VIEWS_LOGS)/model_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$*.log; exit 1; }
