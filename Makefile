@@ -99,7 +99,7 @@ views: flow-views
 
 check-views: views
 	@mkdir -p $(VIEWS_LOGS)
-	VIEWS_DIR=$(abspath $(VIEWS_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DESIGN=$(DESIGN) VIEWS_DIR=$(abspath $(VIEWS_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -threads 4 -exit -no_init scripts/check_views.tcl > $(VIEWS_LOGS)/check.log 2>&1; \
 	  status=$$?; grep '^PASS\|^FAIL\|^Error' $(VIEWS_LOGS)/check.log; exit $$status
 
@@ -137,7 +137,8 @@ IQ64_RTL_FILES := $(addprefix $(IQ64_SOURCE)/,$(patsubst rtl/torun_iq.sv,rtl/$(I
 IQ64_MAKE = $(MAKE) --no-print-directory DESIGN=$(IQ64) ENTRIES=64 FLOW_BUILD=$(IQ64_BUILD)/flow \
   RTL_FILES="$(IQ64_RTL_FILES)" FUNC_SDC=$(IQ64_SOURCE)/constraints/func.sdc KEEP_PORT_BUFFERS=1
 
-.PHONY: iq64-source iq64-synth iq64-place iq64-ir-place iq64-equiv iq64-gds iq64-pictures
+.PHONY: iq64-source iq64-synth iq64-place iq64-ir-place iq64-equiv iq64-gds iq64-pictures \
+  iq64-views iq64-check-views
 iq64-source:
 	rm -rf $(IQ64_BUILD)/source.new
 	mkdir -p $(IQ64_BUILD)/source.new $(IQ64_SOURCE)
@@ -168,6 +169,15 @@ iq64-gds: iq64-source
 iq64-pictures: iq64-gds
 	$(IQ64_MAKE) picture
 	$(IQ64_MAKE) picture-routed ROUTED_DEF=$(IQ64_BUILD)/flow/results/asap7/$(IQ64)/eco/6_final.def
+
+# the derivative's hand-off views in build/iq64/views
+IQ64_VIEWS := $(IQ64_BUILD)/views
+
+iq64-views: iq64-source
+	$(IQ64_MAKE) VIEWS_DIR=$(IQ64_VIEWS) views
+
+iq64-check-views: iq64-source
+	$(IQ64_MAKE) VIEWS_DIR=$(IQ64_VIEWS) check-views
 
 # the derivative from this checkout to GDS, the whole sign-off run and the project's own checks
 .PHONY: iq64-signoff

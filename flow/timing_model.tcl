@@ -14,7 +14,8 @@ read_sdc $::env(VIEWS_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
 set corner $::env(VIEWS_CORNER)
-write_timing_model -library_name torun_iq_$corner $::env(VIEWS_LIB)
+set cell [[ord::get_db_block] getName]
+write_timing_model -library_name ${cell}_$corner $::env(VIEWS_LIB)
 
 # the payload macro has a typical view alone, so the models of other corners are estimates
 if {$corner ne "tt"} {

@@ -1,6 +1,18 @@
 set views $::env(VIEWS_DIR)
 set platform $::env(PLATFORM_DIR)
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "torun_iq"}]
 set failed 0
+
+# each level's signal ports, die in um and scan chains
+set levels {
+  torun_iq {ports 745 width 181.116 height 113.400 chains 9}
+  torun_iq64 {ports 751 width 204.174 height 127.710 chains 12}
+}
+if {![dict exists $levels $design]} {
+  puts "FAIL level: no figures for $design"
+  exit 1
+}
+set expected [dict get $levels $design]
 
 proc report {item ok detail} {
   if {$ok} {
@@ -69,9 +81,9 @@ proc compare {item reference other} {
 }
 
 # every view present
-set files {torun_iq.gds torun_iq.lef torun_iq.v torun_iq.spef torun_iq_ss.lib torun_iq_tt.lib
-  torun_iq_ff.lib torun_iq_func.sdc torun_iq_shift.sdc droop_sensor.lef droop_sensor_ss.lib
-  droop_sensor_tt.lib droop_sensor_ff.lib droop_sensor.sv}
+set files [list $design.gds $design.lef $design.v $design.spef ${design}_ss.lib ${design}_tt.lib \
+  ${design}_ff.lib ${design}_func.sdc ${design}_shift.sdc droop_sensor.lef droop_sensor_ss.lib \
+  droop_sensor_tt.lib droop_sensor_ff.lib droop_sensor.sv]
 set absent {}
 foreach name $files {
   set path [file join $views $name]
@@ -113,8 +125,8 @@ if {!$sensor} {
 
 # netlist
 # the kit's slow SEQ library holds flops that have no LEF, which link_design reports (ORD-2056)
-if {![quiet_read netlist [list read_verilog $views/torun_iq.v]]
-    || ![quiet_read netlist {link_design torun_iq} {ORD-2056}]} {
+if {![quiet_read netlist [list read_verilog $views/$design.v]]
+    || ![quiet_read netlist [list link_design $design] {ORD-2056}]} {
   puts "views check: $failed failed"
   exit 1
 }
@@ -122,10 +134,26 @@ set netlist_pins {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   dict set netlist_pins [$bterm getName] [string tolower [$bterm getIoType]]
 }
-report netlist [expr {[dict size $netlist_pins] > 0}] "top module torun_iq with [dict size $netlist_pins] ports"
+set ports [dict size $netlist_pins]
+set match [expr {$ports == [dict get $expected ports]}]
+set detail "top module $design with $ports ports"
+report netlist $match [expr {$match ? $detail : "$detail, expected [dict get $expected ports]"}]
+
+# one scan_in and scan_out bit for each chain, and scan_en
+set chains [dict get $expected chains]
+set scan [dict filter $netlist_pins key scan_*]
+set wanted [dict create scan_en input]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  dict set wanted "scan_in\[$chain\]" input
+  dict set wanted "scan_out\[$chain\]" output
+}
+set last [expr {$chains - 1}]
+set names "scan_in\[$last:0\], scan_out\[$last:0\] and scan_en"
+set match [expr {[lsort -stride 2 $scan] eq [lsort -stride 2 $wanted]}]
+report "scan ports" $match [expr {$match ? $names : "[dict size $scan] scan ports, expected $names"}]
 
 # parasitics
-if {[quiet_read spef [list read_spef $views/torun_iq.spef]]} {
+if {[quiet_read spef [list read_spef $views/$design.spef]]} {
   report spef 1 "read without a warning"
 }
 sta::redirect_string_begin
@@ -152,7 +180,7 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
 
 # constraints of both modes
 foreach mode {func shift} {
-  set sdc $views/torun_iq_$mode.sdc
+  set sdc $views/${design}_$mode.sdc
   set file [open $sdc]
   set text [read $file]
   close $file
@@ -171,10 +199,21 @@ foreach mode {func shift} {
 }
 
 # abstract
-if {[quiet_read lef [list read_lef -library $views/torun_iq.lef]]} {
-  set master [[ord::get_db] findMaster torun_iq]
+set master NULL
+if {[quiet_read lef [list read_lef -library $views/$design.lef]]} {
+  set master [[ord::get_db] findMaster $design]
+  if {$master eq "NULL"} {
+    report lef 0 "no macro $design in $design.lef"
+  }
+}
+if {$master ne "NULL"} {
   set width [$master getWidth]
   set height [$master getHeight]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set outline [format "%.3f x %.3f um" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+  set target [format "%.3f x %.3f um" [dict get $expected width] [dict get $expected height]]
+  set match [expr {$outline eq $target}]
+  report "lef outline" $match [expr {$match ? $outline : "$outline, expected $target"}]
   set pins {}
   set supplies {}
   set inside {}
@@ -204,7 +243,7 @@ if {[quiet_read lef [list read_lef -library $views/torun_iq.lef]]} {
   compare "pins lef" $netlist_pins $pins
   report "lef edge" [expr {![llength $inside]}] [expr {[llength $inside]
     ? "[llength $inside] pins off the edge: [join [lrange $inside 0 4] {, }]"
-    : "every signal pin on the edge of [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um, layers $layers"}]
+    : "every signal pin on the edge, layers $layers"}]
   set wrong {}
   foreach {net type} {VDD POWER VSS GROUND} {
     if {![dict exists $supplies $net]} {
@@ -232,12 +271,12 @@ if {[quiet_read lef [list read_lef -library $views/torun_iq.lef]]} {
 # timing models
 foreach corner {ss tt ff} {
   set item "pins liberty $corner"
-  if {![quiet_read $item [list read_liberty $views/torun_iq_$corner.lib]]} {
+  if {![quiet_read $item [list read_liberty $views/${design}_$corner.lib]]} {
     continue
   }
-  set library [sta::find_liberty torun_iq_$corner]
-  if {$library eq "NULL" || [set cell [$library find_liberty_cell torun_iq]] eq "NULL"} {
-    report $item 0 "no cell torun_iq in library torun_iq_$corner"
+  set library [sta::find_liberty ${design}_$corner]
+  if {$library eq "NULL" || [set cell [$library find_liberty_cell $design]] eq "NULL"} {
+    report $item 0 "no cell $design in library ${design}_$corner"
     continue
   }
   set pins {}

@@ -11,6 +11,13 @@ GROUPS = ("disp_*", "flush_*", "credit_*", "issue_*", "issued_tag*", "load_*", "
 CORNERS = ("ss", "ff")
 LOAD_FF = 3.0
 
+# views and functional constraints of each level as make builds them
+LEVELS = {
+    "torun_iq": (ROOT / "build" / "views", ROOT / "constraints" / "func.sdc"),
+    "torun_iq64": (ROOT / "build" / "iq64" / "views", ROOT / "build" / "iq64" / "source" / "constraints"
+                   / "func.sdc"),
+}
+
 
 class BudgetError(Exception):
     pass
@@ -117,7 +124,7 @@ def interpolate(indices, row, point):
 
 
 class Model:
-    def __init__(self, path):
+    def __init__(self, path, name):
         library = parse_liberty(path)
         unit = library.attributes.get("time_unit", "")
         scales = {"1ps": 1.0, "1ns": 1000.0}
@@ -125,9 +132,9 @@ class Model:
             raise BudgetError(f"{path.name}: time unit '{unit}' is not ps or ns")
         self.scale = scales[unit]
         self.templates = {template.args[0]: template for template in library.find("lu_table_template")}
-        cells = [cell for cell in library.find("cell") if cell.args == ["torun_iq"]]
+        cells = [cell for cell in library.find("cell") if cell.args == [name]]
         if len(cells) != 1:
-            raise BudgetError(f"{path.name}: no cell torun_iq")
+            raise BudgetError(f"{path.name}: no cell {name}")
         self.pins = {}
         for pin in cells[0].find("pin"):
             self.pins[pin.args[0]] = pin
@@ -348,11 +355,13 @@ def table(rows):
 
 def main():
     parser = argparse.ArgumentParser(description="timing models against the port budgets")
-    parser.add_argument("views", nargs="?", default=str(ROOT / "build" / "views"))
-    parser.add_argument("--sdc", default=str(ROOT / "constraints" / "func.sdc"))
+    parser.add_argument("views", nargs="?")
+    parser.add_argument("--design", default="torun_iq", choices=sorted(LEVELS))
+    parser.add_argument("--sdc")
     options = parser.parse_args()
+    views, sdc = LEVELS[options.design]
     try:
-        constraints = read_constraints(Path(options.sdc))
+        constraints = read_constraints(Path(options.sdc or sdc))
         periods, uncertainty, derates, _ = constraints
         print("Port budgets of the timing models")
         print("=================================")
@@ -366,10 +375,10 @@ def main():
               f"at the registers. L stands for that arrival, taken as the midpoint of the model's earliest "
               f"and latest clock tree path. A positive margin meets the budget.")
         for corner in CORNERS:
-            path = Path(options.views) / f"torun_iq_{corner}.lib"
+            path = Path(options.views or views) / f"{options.design}_{corner}.lib"
             if not path.exists():
                 raise BudgetError(f"no model {path}")
-            model = Model(path)
+            model = Model(path, options.design)
             rows = rows_for(model, constraints)
             title = f"{corner.upper()} ({path.name})"
             print()

@@ -1,15 +1,22 @@
 #!/bin/bash
-# VIEWS_DIR=build/views tests/cases/views/run.sh
+# [DESIGN=torun_iq64] [VIEWS_DIR=build/iq64/views] tests/cases/views/run.sh
 # the views check must pass on the views and fail on each copy with one damaged file
 set -u
 cd "$(dirname "$0")/../../.."
-views=$(realpath -m "${VIEWS_DIR:-build/views}")
-out=${OUT:-build/views/cases}
+design=${DESIGN:-torun_iq}
+case $design in
+  torun_iq) default_views=build/views ;;
+  torun_iq64) default_views=build/iq64/views ;;
+  *) echo "FAIL level: no views folder for $design"; exit 1 ;;
+esac
+views=$(realpath -m "${VIEWS_DIR:-$default_views}")
+out=${OUT:-$views/cases}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 mkdir -p "$out"
 
 check() {
-  VIEWS_DIR=$(realpath "$1") PLATFORM_DIR=$platform openroad -threads 4 -exit -no_init scripts/check_views.tcl > "$2" 2>&1
+  DESIGN=$design VIEWS_DIR=$(realpath "$1") PLATFORM_DIR=$platform \
+    openroad -threads 4 -exit -no_init scripts/check_views.tcl > "$2" 2>&1
 }
 
 if ! check "$views" "$out/base.log"; then
@@ -21,14 +28,17 @@ echo "PASS base: $(tail -1 "$out/base.log")"
 
 # name, damaged file, sed expression or 'remove', item that must fail
 cases=(
-  "lef_pin_renamed|torun_iq.lef|s/credit_count\[0\]/credit_count_0/|pins lef"
-  "lef_direction|torun_iq.lef|/PIN issue_valid\[2\]/,/END issue_valid\[2\]/s/DIRECTION OUTPUT/DIRECTION INPUT/|pins lef"
-  "lef_supply_m8|torun_iq.lef|/PIN VDD/,/END VDD/s/LAYER M9/LAYER M8/|lef supply"
-  "liberty_direction|torun_iq_ff.lib|/pin(\"ring_in_frame\")/,/direction/s/direction : input/direction : output/|pins liberty ff"
-  "liberty_unparsed|torun_iq_tt.lib|s/^  delay_model : table_lookup;/  delay_model table_lookup/|pins liberty tt"
-  "sdc_missing_port|torun_iq_func.sdc|\$a set_input_delay 100 -clock clk [get_ports {disp_spare}]|sdc func"
-  "sdc_unparsed|torun_iq_shift.sdc|\$a set_input_skew 5 [get_ports {clk}]|sdc shift"
-  "spef_unknown_net|torun_iq.spef|s/^\*1 _000001_$/*1 _900001_/|spef"
+  "lef_pin_renamed|$design.lef|s/credit_count\[0\]/credit_count_0/|pins lef"
+  "lef_direction|$design.lef|/PIN issue_valid\[2\]/,/END issue_valid\[2\]/s/DIRECTION OUTPUT/DIRECTION INPUT/|pins lef"
+  "lef_supply_m8|$design.lef|/PIN VDD/,/END VDD/s/LAYER M9/LAYER M8/|lef supply"
+  "lef_outline|$design.lef|s/^  SIZE \([0-9.]*\) BY [0-9.]* ;/  SIZE \1 BY 100.000 ;/|lef outline"
+  "liberty_direction|${design}_ff.lib|/pin(\"ring_in_frame\")/,/direction/s/direction : input/direction : output/|pins liberty ff"
+  "liberty_unparsed|${design}_tt.lib|s/^  delay_model : table_lookup;/  delay_model table_lookup/|pins liberty tt"
+  "netlist_extra_port|$design.v|s/^module $design (clk,$/module $design (disp_spare,\n    clk,/;s/^ input clk;$/ input disp_spare;\n input clk;/|netlist"
+  "netlist_scan_width|$design.v|s/^ input \[[0-9]*:0\] scan_in;$/ input [15:0] scan_in;/|scan ports"
+  "sdc_missing_port|${design}_func.sdc|\$a set_input_delay 100 -clock clk [get_ports {disp_spare}]|sdc func"
+  "sdc_unparsed|${design}_shift.sdc|\$a set_input_skew 5 [get_ports {clk}]|sdc shift"
+  "spef_unknown_net|$design.spef|s/^\*1 _000001_$/*1 _900001_/|spef"
   "stub_missing|droop_sensor.sv|remove|files"
 )
 
