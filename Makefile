@@ -13,7 +13,7 @@ SENSOR_LEF ?= views/droop_sensor.lef
 SENSOR_LIB ?= views/droop_sensor_ss.lib
 SENSOR_FAST_LIB ?= views/droop_sensor_ff.lib
 
-.PHONY: all synth floorplan place cts route final eco gds eco1-gds picture picture-routed ci-flow equiv clean-flow FORCE
+.PHONY: all synth floorplan place cts route final eco gds eco1-gds picture ci-flow equiv clean-flow FORCE
 
 all: place
 
@@ -43,21 +43,16 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SENSOR_LEF)
 
-# the placed design, and the routed one after the ECO
-picture: $(FLOW_RESULTS)/3_place.def
-	PICTURE_DEF=$< PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  PICTURE_PNG=$(abspath $(FLOW_BUILD))/$(DESIGN)_placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+# placement view of the level's final layout: payload groups, sensor and halo, the logic's
+# registers by unit, and the pins
+PICTURE := $(FLOW_BUILD)/$(DESIGN)_layout.png
 
-# the routed layout of release 1.1, or the one that ROUTED_DEF names
-ROUTED_DEF ?= $(FLOW_BUILD)/results/asap7/torun_iq/eco1/6_final.def
-
-picture-routed:
-	PICTURE_DEF=$(ROUTED_DEF) PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  PICTURE_PNG=$(abspath $(FLOW_BUILD))/$(DESIGN)_routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
+picture: $(VIEWS_LAYOUT)
+	PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_PNG=$(abspath $(PICTURE)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads 4 -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+	@echo "$(PICTURE): $$(stat -c %s $(PICTURE)) bytes"
 
 # continuous integration: synthesis through placement with its checks, and a placed DEF
 ci-flow: place
@@ -137,7 +132,7 @@ IQ64_RTL_FILES := $(addprefix $(IQ64_SOURCE)/,$(patsubst rtl/torun_iq.sv,rtl/$(I
 IQ64_MAKE = $(MAKE) --no-print-directory DESIGN=$(IQ64) ENTRIES=64 FLOW_BUILD=$(IQ64_BUILD)/flow \
   RTL_FILES="$(IQ64_RTL_FILES)" FUNC_SDC=$(IQ64_SOURCE)/constraints/func.sdc KEEP_PORT_BUFFERS=1
 
-.PHONY: iq64-source iq64-synth iq64-place iq64-ir-place iq64-equiv iq64-gds iq64-pictures \
+.PHONY: iq64-source iq64-synth iq64-place iq64-ir-place iq64-equiv iq64-gds iq64-picture \
   iq64-views iq64-check-views
 iq64-source:
 	rm -rf $(IQ64_BUILD)/source.new
@@ -165,13 +160,11 @@ iq64-equiv: iq64-source
 iq64-gds: iq64-source
 	$(IQ64_MAKE) gds
 
-# the placed and the routed derivative, as pictures in build/iq64/flow
-iq64-pictures: iq64-gds
-	$(IQ64_MAKE) picture
-	$(IQ64_MAKE) picture-routed ROUTED_DEF=$(IQ64_BUILD)/flow/results/asap7/$(IQ64)/eco/6_final.def
-
-# the derivative's hand-off views in build/iq64/views
+# the derivative's placement view in build/iq64/flow, and its hand-off views in build/iq64/views
 IQ64_VIEWS := $(IQ64_BUILD)/views
+
+iq64-picture: iq64-source
+	$(IQ64_MAKE) picture
 
 iq64-views: iq64-source
 	$(IQ64_MAKE) VIEWS_DIR=$(IQ64_VIEWS) views
