@@ -246,15 +246,17 @@ flow-eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.sdc
 
 flow-eco-gds: $(ECO_RESULTS)/6_final.gds
 
-# hand-off views of release 1.1, written from the routed database of the functional ECO.
+# hand-off views of the level's final layout, each named after the level: release 1.1's
+# functional ECO for torun_iq, and the timing ECO stage for any other level.
 # VIEWS_INPUT=$(ECO_RESULTS) gives those of release 1.0, and any other finished results
 # folder is read as it is. Every view is written again when any input of the views changes.
-VIEWS_INPUT ?= $(ECO1_RESULTS)
+FINAL_RESULTS = $(if $(filter torun_iq,$(DESIGN)),$(ECO1_RESULTS),$(ECO_RESULTS))
+VIEWS_INPUT ?= $(FINAL_RESULTS)
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_THREADS := 4
-VIEWS = $(addprefix $(VIEWS_DIR)/,torun_iq.gds torun_iq.v torun_iq.spef torun_iq.lef \
-	torun_iq_ss.lib torun_iq_tt.lib torun_iq_ff.lib torun_iq_func.sdc torun_iq_shift.sdc \
+VIEWS = $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(DESIGN).lef \
+	$(DESIGN)_ss.lib $(DESIGN)_tt.lib $(DESIGN)_ff.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
 	droop_sensor.lef droop_sensor_ss.lib droop_sensor_tt.lib droop_sensor_ff.lib droop_sensor.sv)
 
 VIEWS_RUN = $(LAYPNR) -exit -no_init -threads $(VIEWS_THREADS)
@@ -262,7 +264,7 @@ VIEWS_READ = VIEWS_ODB=$(abspath $(VIEWS_INPUT))/6_final.odb VIEWS_SPEF=$(abspat
 VIEWS_MANIFEST = $(VIEWS_LOGS)/inputs.sha256
 
 $(VIEWS_MANIFEST): $(addprefix $(VIEWS_INPUT)/6_final.,odb spef gds v) flow/config.mk $(FUNC_SDC) \
-  constraints/func.sdc constraints/shift.sdc flow/abstract.tcl flow/mode_sdc.tcl flow/timing_model.tcl \
+  $(dir $(FUNC_SDC))shift.sdc flow/abstract.tcl flow/mode_sdc.tcl flow/timing_model.tcl \
   $(wildcard views/droop_sensor*) rtl/droop_sensor.sv FORCE
 	$(call manifest,VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_THREADS=$(VIEWS_THREADS) $(FLOW_SETTINGS))
 
@@ -270,7 +272,7 @@ $(VIEWS_MANIFEST): $(addprefix $(VIEWS_INPUT)/6_final.,odb spef gds v) flow/conf
 flow-views: $(VIEWS)
 
 # merged GDS, netlist and parasitics as the flow wrote them
-$(addprefix $(VIEWS_DIR)/torun_iq.,gds v spef): $(VIEWS_DIR)/torun_iq.%: $(VIEWS_MANIFEST)
+$(addprefix $(VIEWS_DIR)/$(DESIGN).,gds v spef): $(VIEWS_DIR)/$(DESIGN).%: $(VIEWS_MANIFEST)
 	cp $(VIEWS_INPUT)/6_final.$* $@
 
 $(VIEWS_DIR)/droop_sensor%: $(VIEWS_MANIFEST)
@@ -279,7 +281,7 @@ $(VIEWS_DIR)/droop_sensor%: $(VIEWS_MANIFEST)
 $(VIEWS_DIR)/droop_sensor.sv: $(VIEWS_MANIFEST)
 	cp rtl/droop_sensor.sv $@
 
-$(VIEWS_DIR)/torun_iq.lef: $(VIEWS_MANIFEST)
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_MANIFEST)
 	VIEWS_ODB=$(abspath $(VIEWS_INPUT))/6_final.odb VIEWS_LEF=$(abspath $@) $(VIEWS_RUN) flow/abstract.tcl \
 	  > $(VIEWS_LOGS)/abstract.log 2>&1 || { tail -20 $(VIEWS_LOGS)/abstract.log; exit 1; }
 
@@ -297,9 +299,9 @@ $(VIEWS_LOGS)/%.libs: $(VIEWS_MANIFEST)
 	$(if $(VIEWS_MACROS_$*),echo $(VIEWS_MACROS_$*) >> $@.new)
 	mv $@.new $@
 
-# one SDC for each mode, standing alone
-$(VIEWS_DIR)/torun_iq_%.sdc: $(VIEWS_MANIFEST) $(VIEWS_LOGS)/ss.libs
-	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/ss.libs VIEWS_MODE=$* VIEWS_CONSTRAINTS=$(abspath constraints/$*.sdc) \
+# one SDC for each mode, standing alone, from the constraints beside the level's functional ones
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_MANIFEST) $(VIEWS_LOGS)/ss.libs
+	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/ss.libs VIEWS_MODE=$* VIEWS_CONSTRAINTS=$(abspath $(dir $(FUNC_SDC))$*.sdc) \
 	VIEWS_SDC=$(abspath $@) $(VIEWS_RUN) flow/mode_sdc.tcl \
 	  > $(VIEWS_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_$*.log; exit 1; }
 
@@ -310,7 +312,7 @@ $(VIEWS_LOGS)/model.sdc: $(VIEWS_MANIFEST)
 	! grep -q set_driving_cell $@.new
 	mv $@.new $@
 
-$(VIEWS_DIR)/torun_iq_%.lib: $(VIEWS_MANIFEST) $(VIEWS_LOGS)/model.sdc $(VIEWS_LOGS)/%.libs
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_MANIFEST) $(VIEWS_LOGS)/model.sdc $(VIEWS_LOGS)/%.libs
 	$(VIEWS_READ) VIEWS_LIBS=$(VIEWS_LOGS)/$*.libs VIEWS_CORNER=$* VIEWS_CONSTRAINTS=$(abspath $(VIEWS_LOGS)/model.sdc) \
 	VIEWS_LIB=$(abspath $@) $(VIEWS_RUN) flow/timing_model.tcl \
 	  > $(VIEWS_LOGS)/model_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$*.log; exit 1; }
