@@ -45,6 +45,11 @@ step scan_shift $own scripts/scan_shift.sh $final/6_final.v build/iq64_checks/sh
 step reset_sim $own scripts/reset_sim.sh $final/6_final.v build/iq64_checks/reset_final
 step mutant_proofs make iq64-mutants
 
+# hand-off views of the derivative, read back, and its timing models against the port budgets
+step views make iq64-views
+step check_views make iq64-check-views
+step liberty_budget python3 scripts/liberty_budget.py --design torun_iq64
+
 echo "verdict: $(grep -E "^SIGNOFF " "$log_dir/signoff.log" | tail -1)"
 if [ -n "$failed_steps" ]; then
   echo "failed:$failed_steps"
