@@ -354,3 +354,57 @@ tree on. Areas are the core area.
      - 19,285 and 24,660
      - records Whole sign-off and Derivative torun_iq64 (SIGNOFF PASS for
        both releases, SIGNOFF OPEN for ``torun_iq64``)
+   * - derivative ``torun_iq64``, useful skew at the ECO stage in its first
+       round, on the routed layout of 3c9036b
+     - 3c9036b with an ECO change, not kept
+     - ECO
+     - flow -1.80 (from -4.53)
+     - -0.0072 in the flow
+     - not recorded
+     - not recorded
+     - 0 router violations
+     - 24,660
+     - record Derivative torun_iq64: closure (did not close, not kept)
+   * - derivative ``torun_iq64``, useful skew in every ECO round
+     - 3c9036b with an ECO change, not kept
+     - ECO, stopped by its guard
+     - flow -9.94
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 24,660
+     - record Derivative torun_iq64: closure (worse, not kept)
+   * - derivative ``torun_iq64``, T1: port buffers kept through every repair,
+       scan enable drivers sized at the ECO stage
+     - ebcb289
+     - GDS of the routed layout; the ECO stage stopped by its guard
+     - flow +0.3 routed, ECO -1.63; sign-off +0.7 before the ECO
+     - 0 at sign-off
+     - +12.0 (FF, sign-off)
+     - not recorded
+     - 0 router violations
+     - 24,660
+     - record Derivative torun_iq64: closure (the ECO stage failed)
+   * - derivative ``torun_iq64``, T2: port budgets charged with 42 ps at the
+       placement
+     - ebcb289 with a flow change, not kept
+     - global route, stopped
+     - placed -7.8, clock tree -9.6 (flow)
+     - -0.141 in the flow (clock tree)
+     - +3.3 (FF, flow, clock tree)
+     - not measured
+     - not routed
+     - 24,660
+     - record Derivative torun_iq64: closure (worse, not kept)
+   * - derivative ``torun_iq64``, T3: clock tree of SLVT buffers
+     - 4066251
+     - GDS, ECO, sign-off (slack and electrical, then every check with the
+       release bars)
+     - flow +3.6 after the ECO; sign-off +5.8
+     - 0
+     - +12.3 (FF, sign-off)
+     - not recorded
+     - 0 router violations
+     - 24,660
+     - record Derivative torun_iq64: closure
