@@ -54,9 +54,9 @@ foreach port {0 1 2 3} {
   lappend labels [list $x -4.5 "port $port" center white]
 }
 set sensor [[$block findInst u_droop_sensor] getBBox]
-set x [expr {[$sensor xMax] / $dbu + 3.0}]
-set y [expr {([$sensor yMin] + [$sensor yMax]) / 2.0 / $dbu}]
-lappend labels [list $x $y "sensor" "left center" white]
+set x [expr {([$sensor xMin] + [$sensor xMax]) / 2.0 / $dbu}]
+set y [expr {[$sensor yMin] / $dbu - 3.0}]
+lappend labels [list $x $y "sensor" "top center" white]
 
 foreach {name patterns} {
   "entry array" {u_entry_array*}
