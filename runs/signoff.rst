@@ -212,9 +212,10 @@ between the VDD bumps at 100 and 180 um. The worst VSS macro is
 of it in the payload macros. Not checked: the deck ran on 46 of 228 windows,
 and metal density was not judged.
 
-The routed layout of this commit was drawn as ``runs/torun_iq_routed.png``
-(``make picture-routed``; signal wires, the power grid hidden). That file now
-shows release 1.1, whose layout differs by the 42 cells of its ECO.
+The routed layout of this commit was drawn as a picture of its signal wires
+with the power grid hidden. From release 2.0 on, the repository keeps a
+placement view of each level instead (``runs/torun_iq_layout.png``, ``make
+picture``).
 
 
 Closure of the static drop
@@ -304,9 +305,10 @@ sensor. Utilization was 48.2% at the floorplan and 54.5% routed, 20.0% of the
 Not checked: the deck ran on 46 of 228 windows, and metal density was not
 judged.
 
-The routed layout of this commit was drawn as ``runs/torun_iq_routed.png``
-(``make picture-routed``; signal wires, the power grid hidden). That file now
-shows release 1.1, whose layout differs by the 42 cells of its ECO.
+The routed layout of this commit was drawn as a picture of its signal wires
+with the power grid hidden. From release 2.0 on, the repository keeps a
+placement view of each level instead (``runs/torun_iq_layout.png``, ``make
+picture``).
 
 Release run
 -----------
