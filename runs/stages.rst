@@ -101,6 +101,15 @@ iq64-gds`` ran only the failed ECO stage again (1 min 30 s). One byte in a comme
 ``tools/port_buffers.tcl`` ran its placement, which came out unchanged, and then the failed
 ECO stage (2 min 38 s).
 
+After the derivative's closure (the clock tree of SLVT buffers, commit 4066251) and the
+merge of this change, ``make iq64-gds`` from an empty ``build/iq64`` built the derivative in
+10 min 36 s to the final DEF of the closure run (sha256 4d988c34...), the ECO stage passing.
+With every file of ``rtl/``, ``tb/``, ``constraints/``, ``iq64/``, ``eco/``, ``flow/``,
+``tools/``, ``scripts/`` and ``views/``, the Makefile and every file of ``build/iq64``
+touched, a following ``make iq64-gds`` ran no stage of the flow in 6.4 s. It copied the
+patched source again, since the touch had made its manifest newer than the copy's log, and
+the copy kept every file and date, so nothing after it ran.
+
 Release results
 ---------------
 
@@ -123,4 +132,4 @@ emptied after they change. A build folder from before this change has no manifes
 every stage once. The settings hold absolute paths, so a checkout that moves runs every stage
 again. ``make -n`` writes the manifests too, so that it lists the stages that would run, and
 a change that is undone before the real run then runs its stage once more. Parallel make
-(``-j``) was not tried. The derivative's ECO failure is not mended here.
+(``-j``) was not tried.
