@@ -34,18 +34,21 @@ command's frozen comparison of the two layouts found them equal, apart from
 the CONTROL flop as a new sink of the ``clk`` tree (make signoff, bc1944d).
 Figures below are those of release 1.1 where a run of bc1944d is named, and
 those of release 1.0 (e17d88d) elsewhere, where the ECO changed nothing.
+The last column gives the derivative ``torun_iq64`` of release 2.0 (section
+Derivative torun_iq64).
 
-========================== ============================ ============================
-Item                       Release 1.0 (e17d88d)        Release 1.1 (bc1944d)
-========================== ============================ ============================
-ring access to 0x07        refused, not acknowledged    CONTROL, read and write
-cells placed               67,940                       67,982 (42 added, none moved,
-                                                        resized or removed)
-scan chain 3               682 flops                    683 flops, non-inverting
-setup at SS, hold at FF    +17.4 ps, +12.7 ps           +18.4 ps, +12.7 ps
-static drop at the macros  1.15% VDD, 1.82% VSS         1.15% VDD, 1.82% VSS
-power, sustained workload  59.0 mW                      59.0 mW
-========================== ============================ ============================
+========================== ============================ ============================ =========================
+Item                       Release 1.0 (e17d88d)        Release 1.1 (bc1944d)        ``torun_iq64`` (4066251)
+========================== ============================ ============================ =========================
+entries                    48                           48                           64
+ring access to 0x07        refused, not acknowledged    CONTROL, read and write      CONTROL, read and write
+cells placed               67,940                       67,982 (42 added, none       93,614
+                                                        moved, resized or removed)
+scan chain 3               682 flops                    683 flops, non-inverting     659 flops, non-inverting
+setup at SS, hold at FF    +17.4 ps, +12.7 ps           +18.4 ps, +12.7 ps           +5.8 ps, +12.3 ps
+static drop at the macros  1.15% VDD, 1.82% VSS         1.15% VDD, 1.82% VSS         1.13% VDD, 1.81% VSS
+power, sustained workload  59.0 mW                      59.0 mW                      64.3 mW
+========================== ============================ ============================ =========================
 
 The 42 cells stand in free sites beside the logic that they join, and 44
 fillers were taken out where they stand. The CONTROL flop
@@ -602,28 +605,202 @@ Group            Dir  Clock     Pins  Delay max / min  Late  Limit  Margin  Earl
 Derivative torun_iq64
 ---------------------
 
-The derivative ``torun_iq64`` is release 1.1 at 64 entries in an outline of its
-own. Its function, ports, clocks, modes, port budgets, routing layers, bump
-feed and sensor placement rule are those of release 1.1. The cell is named
-``torun_iq64`` in every view, so that one library can hold both blocks. Only
-the entry count, the outline and the number of scan chains differ. The
-derivative is not signed off. Its RTL and outline are frozen (commit 03dcfe9),
-and the figures below come from its first full pass, ``make iq64-signoff``
-from a clean checkout of 3de5b92.
+The derivative ``torun_iq64`` is release 1.1 at 64 entries in an outline of
+its own, delivered with release 2.0. Its function, ports, clocks, modes, port
+budgets, routing layers, bump feed and sensor placement rule are those of
+release 1.1, and the cell is named ``torun_iq64`` in every view, so that one
+library can hold both blocks. Its RTL and outline were frozen at commit
+03dcfe9. Closure changed the flow alone: the router's repairs keep every
+port's buffer, the timing ECO stage sizes each first-level ``scan_en`` driver
+for its wire, and the clock tree is built of SLVT buffers (commits 7c8ed56,
+ebcb289 and 4066251, record Derivative torun_iq64: closure).
 
-====================== ==================================================
-Item                   Value
-====================== ==================================================
-entries                64
-die                    204.174 x 127.710 um (1.599:1), computed from the
-                       derivative's own netlist at 48% utilization
-sensor centre          (68.067, 63.720) um, against the mark of
-                       (68.058, 63.855) um at one third of the width and
-                       half the height
-payload macro groups   at release 1.0's positions, so that each group
-                       keeps its offset from the bumps of each net
-scan ports             ``scan_in[11:0]``, ``scan_out[11:0]``, west edge
-====================== ==================================================
+The figures of this chapter come from the layout that the flow built at
+commit 4066251 (``build/iq64/flow/results/asap7/torun_iq64/eco/``).
+"Sign-off of 4066251" is the whole run of the sign-off command on that layout
+with the release bars, in which no item may stand open. It ended in
+``SIGNOFF PASS torun_iq64: 29 passed``, with frozen, antenna, rebuilt, levels
+and faults not applicable. An earlier run of its slack and electrical checks
+alone on the same layout gave the same timing. Figures of the project's
+scripts were read from the same layout with ``DESIGN=torun_iq64``. No release
+run from a clean checkout has been made yet.
+
+Differences from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== ============================ ============================
+Item                            Release 1.1 (bc1944d)        ``torun_iq64`` (4066251)
+=============================== ============================ ============================
+entries (``ENTRIES``)           48                           64
+QUOTA0 to QUOTA3 at reset       12                           16
+receiver's QUOTA for a move     at most 44                   at most 60
+bit 6 of PEAK and OCCUPANCY     never set                    set while a thread holds all
+                                                             64 entries
+scan chains                     9, ``scan_in[8:0]``,         12, ``scan_in[11:0]``,
+                                ``scan_out[8:0]``            ``scan_out[11:0]``
+longest chain, full load        683 flops, 683 cycles        660 flops, 660 cycles
+die                             181.116 x 113.400 um         204.174 x 127.710 um
+cells placed                    67,982                       93,614
+clock tree buffers              LVT                          SLVT
+``clk`` insertion at SS         262.1 ps                     223.7 ps
+setup at SS, hold at FF         +18.4 ps, +12.7 ps           +5.8 ps, +12.3 ps
+static drop at the macros       1.15% VDD, 1.82% VSS         1.13% VDD, 1.81% VSS
+power, sustained workload       59.0 mW                      64.3 mW
+=============================== ============================ ============================
+
+The registers, their addresses and widths are unchanged. QUOTA, PEAK and
+OCCUPANCY keep 7 bits, and bit 6 of PEAK and OCCUPANCY can be 1 only in the
+derivative (interface specification, sections Quota unit and Registers).
+Firmware that sets quotas must take ``ENTRIES`` from the block that it runs
+on, because the four reset quotas add up to 64. The SLVT clock tree
+shortens the insertion delay by 38.4 ps at SS, so the level above balances the
+derivative's ``clk`` pin against a shorter delay than release 1.1's (see
+Clocks below). Cells placed count the logic cells of the final layout without
+taps, fillers and decaps (``scripts/check_vt_mix.tcl``), of which 25.7% are
+SLVT against the specification's 28%.
+
+Outline and pin map
+~~~~~~~~~~~~~~~~~~~
+
+================================ =============================================
+Item                             Value
+================================ =============================================
+die                              204.174 x 127.710 um (1.599:1), origin at the
+                                 south-west corner
+core rows                        2.160 um in from every edge
+orientation                      N (R0) only
+routing inside the block         M1 to M7 for signals, M8 and M9 for the grid
+routing layers free above it     none
+================================ =============================================
+
+The orientation rule and the routing over the block are those of release 1.1
+(section Outline and orientation). The pins keep their edges, layers and
+shapes, but the pin placement was run again on the new outline, so their
+offsets differ from release 1.1. The tables give the final layout of 4066251,
+with offsets measured along the edge from the die's south-west corner. The
+east edge has no pins.
+
+North edge (y = 127.710 um), 358 pins:
+
+===================== === ===== =========== ===================
+Port                  Dir Pins  Layers      Offset (um)
+===================== === ===== =========== ===================
+``rst_n``             in  1     M7          3.02
+``credit_count``      out 12    M5, M7      3.04 to 21.46
+``disp_src1_ready``   in  4     M5, M7      3.41 to 5.46
+``disp_src1_tag``     in  32    M5, M7      3.42 to 7.16
+``disp_src2_ready``   in  4     M5, M7      3.66 to 4.96
+``disp_src2_tag``     in  32    M5, M7      3.71 to 8.02
+``disp_thread``       in  8     M5, M7      26.27 to 39.04
+``disp_valid``        in  4     M5, M7      37.79 to 77.63
+``disp_dest_tag``     in  32    M5, M7      44.12 to 97.87
+``clk``               in  1     M5          68.12
+``disp_payload``      in  184   M5, M7      68.69 to 107.10
+``flush_rob``         in  32    M5, M7      74.94 to 147.80
+``flush_valid``       in  4     M5, M7      85.88 to 109.50
+``disp_port``         in  8     M5, M7      99.61 to 104.27
+===================== === ===== =========== ===================
+
+South edge (y = 0), 348 pins. The 73 pins of each issue port lie under the
+port's own group of payload macros, which stand at release 1.1's positions,
+and the load and issued-tag pins lie in the gap between the groups of ports 1
+and 2 (x = 66.10 to 115.02 um):
+
+===================== === ===== =========== ===================
+Port                  Dir Pins  Layers      Offset (um)
+===================== === ===== =========== ===================
+issue port 0          out 73    M5, M7      4.38 to 32.99
+issue port 1          out 73    M5, M7      43.16 to 66.01
+``issued_tag``        out 32    M5, M7      66.11 to 67.79
+``issued_tag_valid``  out 4     M5, M7      67.84 to 68.03
+``load_wake_tag``     in  16    M5, M7      68.05 to 68.89
+``load_wake_valid``   in  2     M5, M7      68.94 to 68.99
+``load_cancel``       in  2     M5, M7      100.82 to 101.72
+issue port 2          out 73    M5, M7      115.02 to 143.70
+issue port 3          out 73    M5, M7      148.09 to 176.72
+===================== === ===== =========== ===================
+
+West edge (x = 0), 45 pins:
+
+===================== === ===== =========== ===================
+Port                  Dir Pins  Layers      Offset (um)
+===================== === ===== =========== ===================
+``scan_in``           in  12    M4, M6      11.29 to 114.01
+``scan_out``          out 12    M4, M6      22.04 to 122.96
+``ring_in_data``      in  8     M4, M6      68.12 to 73.60
+``scan_en``           in  1     M4          69.56
+``ring_clk``          in  1     M4          74.36
+``ring_in_frame``     in  1     M4          75.71
+``ring_out_data``     out 8     M4, M6      79.06 to 82.72
+``ring_out_frame``    out 1     M6          80.08
+``ring_rst_n``        in  1     M6          82.77
+===================== === ===== =========== ===================
+
+Clocks
+~~~~~~
+
+The clocks, their relation and the crossings are those of release 1.1
+(section Clocks). The insertion delays below are the mean rising arrivals
+from the clock pin, with the extracted wires, from the clock report on the
+layout of 4066251 (``scripts/clock_report.tcl``):
+
+======== ========== ============== =============== =============== ========
+Clock    Corner     All registers  Port registers  Payload macros  Sensor
+======== ========== ============== =============== =============== ========
+clk      SS         223.7 ps       225.1 ps        224.7 ps        218.7 ps
+clk      TT         166.7 ps       169.0 ps        167.7 ps        165.8 ps
+clk      FF         136.0 ps       138.9 ps        137.0 ps        137.4 ps
+ring_clk SS         60.8 ps        60.9 ps
+ring_clk TT         45.4 ps        45.5 ps
+ring_clk FF         37.0 ps        37.0 ps
+======== ========== ============== =============== =============== ========
+
+At SS the 1,621 port registers of ``clk`` range from 213.6 to 235.3 ps and
+the 32 macro clock pins from 219.9 to 230.4 ps, all within 11.7 ps of the
+registers' mean, against a bound of 58.8 ps (5% of the period). Sign-off's
+clock check, with its own extraction, puts the mean at 221.7 ps at SS and
+every port register within 10.6 ps of it (12.6 ps at FF), with a clock
+skew of 23.5 ps (sign-off of 4066251). The port budgets
+count from the registers' mean arrival, so the core's tree should deliver its
+edge to the derivative's ``clk`` pin 223.7 ps (SS) ahead of the edge at its
+own neighbouring registers, which is 38.4 ps less than for release 1.1.
+
+Port budgets
+~~~~~~~~~~~~
+
+The drivers, loads and external delays are those of release 1.1 (section Port
+budgets), counted from the registers' mean clock arrival. Slack is the worst
+of each group from the sign-off of 4066251 (``scripts/port_slack.py``), setup
+at SS and hold at FF, with extracted wires and 5% OCV:
+
+====================== ====== ========== ========= ============ ============
+Ports                  Dir    Clock      External  Setup slack  Hold slack
+                                         delay     (SS)         (FF)
+====================== ====== ========== ========= ============ ============
+``disp_*``             in     clk        530 ps    24.4 ps      20.7 ps
+``flush_*``            in     clk        590 ps    229.3 ps     30.8 ps
+``credit_count``       out    clk        590 ps    269.5 ps     90.5 ps
+``issue_*``            out    clk        470 ps    279.9 ps     51.5 ps
+``load_*``             in     clk        765 ps    5.8 ps       27.6 ps
+``issued_tag*``        out    clk        765 ps    69.8 ps      92.3 ps
+``ring_in_*``          in     ring_clk   2,000 ps  1,818.8 ps   15.1 ps
+``ring_out_*``         out    ring_clk   2,000 ps  1,806.6 ps   50.6 ps
+``scan_in``            in     own chain  50%       329.0 ps     22.9 ps
+``scan_out``           out    own chain  50%       201.5 ps     45.6 ps
+``rst_n``              in     none       1,176 ps  1,029.4 ps   none
+``ring_rst_n``         in     none       1,176 ps  1,095.1 ps   none
+====================== ====== ========== ========= ============ ============
+
+The paths behind the ports have the structure of release 1.1. The load
+inputs keep the least slack, because each predecoded load line reaches 128
+source multiplexers over an array about 1.13 times wider and taller than the
+release's. Their worst path runs from ``load_wake_tag[12]`` to
+``u_entry_array.high_match[171]``. An input path is launched at the reference
+register's late clock arrival and captured at the endpoint's early one, so
+the spread between the two, about 16% of the insertion delay, is lost on
+every input budget. The shorter SLVT tree cut that spread on the worst load
+path from 38.4 to 31.5 ps (record Derivative torun_iq64: closure, section
+Load wakeup and cancel at sign-off).
 
 Scan chains
 ~~~~~~~~~~~
@@ -648,8 +825,177 @@ Chain   Clock        Flops Polarity      Ports
 ======= ============ ===== ============= =====================================
 
 A tester shifts chains 0 to 10 with ``clk`` and chain 11 with ``ring_clk``,
-and a full load takes 660 shift cycles. Run for the derivative
+and a full load takes 660 shift cycles. The shift mode, ``scan_en`` and the
+clock gates behave as in release 1.1 (section Scan). Run for the derivative
 (``DESIGN=torun_iq64``), the scan shift check reads this table. Besides
 holding every chain to it, the check fails a core chain longer than 683 flops
 and any chain that inverts, whatever the table states. The table was traced
-and shifted end to end on the placed and the final netlists of the first pass.
+and shifted end to end on the placed and the final netlists of 4066251, and
+the floorplan check traced the same chains, each on one clock, with all 7,435
+scan flops on a chain.
+
+Power
+~~~~~
+
+The supply pins are the block's M9 straps: 2 um wide, running north to south
+from y = 2.151 to 125.559 um, one strap of each net every 6 um. VDD straps
+are centred at x = 198.16 - 6k um (33 straps) and VSS straps at x = 201.16 -
+6k um (34 straps), which are release 1.1's positions continued east. M8
+carries horizontal straps of the same width and pitch under them.
+
+The derivative is signed off with release 1.1's bump feed, and that feed is
+its interface condition as well: micro-bumps at a 40 um pitch in a
+checkerboard from the block's south-west corner, with the fifteen sites and
+nets of release 1.1 (section Power). No further site falls inside the
+outline, so the east band reaches 24.2 um beyond the last bump column and the
+north band 27.7 um above the last row. Each 16 um pad lands on every M9 strap
+of its net lying wholly beneath it:
+
+=============== ===== ============================================
+Bump column     Net   M9 straps under each pad (x, um)
+=============== ===== ============================================
+x = 20 um       VDD   18.16, 24.16
+x = 20 um       VSS   15.16, 21.16
+x = 60 um       VDD   54.16, 60.16, 66.16
+x = 60 um       VSS   57.16, 63.16
+x = 100 um      VDD   96.16, 102.16
+x = 100 um      VSS   93.16, 99.16, 105.16
+x = 140 um      VDD   138.16, 144.16
+x = 140 um      VSS   135.16, 141.16
+x = 180 um      VDD   174.16, 180.16, 186.16
+x = 180 um      VSS   177.16, 183.16
+=============== ===== ============================================
+
+The payload groups stand at release 1.1's positions, so each keeps its
+offset, modulo 80 um, from the bumps of each net. Worst static drop at TT
+(0.7 V) with the power of the sustained workload, from the sign-off of
+4066251 (the ``ir`` check's node voltages, by instance class):
+
+======================= =================== =================== ===================
+Where                   VDD                 VSS                 Release 1.1
+======================= =================== =================== ===================
+payload macros          7.9 mV, 1.13%       12.7 mV, 1.81%      1.15% / 1.82%
+standard cells          5.0 mV, 0.71%       7.7 mV, 1.10%       0.68% / 1.12%
+droop sensor pins       6.4 mV, 0.91%       5.8 mV, 0.82%       0.73% / 1.06%
+======================= =================== =================== ===================
+
+The drop stays within the specification's 2% on both rails. The worst VDD
+macro is ``u_payload.g_bank[2].g_port[2]`` and the worst VSS macro
+``u_payload.g_bank[0].g_port[0]`` in the south-west corner, as in release
+1.1, and the macros' drop is the release's to within 0.02%. The worst cells
+are an input buffer of the load pins on VDD and a ``clk`` buffer at the west
+edge on VSS. A feed sparser than the condition above, or further from the
+south band, raises the VSS drop at the south-west macro first.
+
+The sustained workload draws 64.3 mW at TT (sign-off of 4066251), of which
+2.4 mW is leakage and 40.6 mW is in the macros, as in release 1.1. The
+standard cells draw the other 5.3 mW that release 1.1 does not, for the
+larger entry array and age matrix. The sensor counts exactly its 1.5 mW. As
+for release 1.1, the power and drop figures rest on the payload macro's
+typical-only model and are estimates.
+
+Droop sensor
+~~~~~~~~~~~~
+
+====================== ==================================================
+Item                   Value
+====================== ==================================================
+instance               ``u_droop_sensor`` (``droop_sensor``)
+body                   9.990 x 8.100 um, from (63.072, 59.670) to
+                       (73.062, 67.770) um
+centre                 (68.067, 63.720) um, against the mark of
+                       (68.058, 63.855) um at one third of the width and
+                       half the height (off by 0.009 um and -0.135 um)
+hard placement halo    2 um on every side
+routing over the body  M5 and above only (M1 to M4 blocked)
+supply pins            M4 on its north edge, VDD at y = 67.314 to 67.626 um,
+                       VSS at y = 66.930 to 67.242 um
+====================== ==================================================
+
+The centre stands on the site and row grid, within one site (0.054 um) and
+half a row (0.135 um) of the mark. The supply straps, the signal pins and
+the power are those of release 1.1 (section Droop sensor), and the position
+holds only in orientation N of the block. The floorplan check found the
+halo free of cells and M1 to M4 blocked over the body on the final layout of
+4066251.
+
+Throttle latency
+~~~~~~~~~~~~~~~~
+
+The rule and its measurement are those of release 1.1 (section Throttle
+latency): from the cycle in which ``alarm`` rises at the sensor's pin, the
+issue ports show at most two valid micro-ops within 3 cycles. The entry
+count changes neither the alarm register nor the select limit, but at 64
+entries more micro-ops wait when the alarm rises. The derivative's bench is
+release 1.1's at ``ENTRIES`` = 64, with the same measurement, the same
+comparison of every output bit with the reference model in every cycle, and
+the same alarm cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Alarms
+     - RTL
+     - Synthesized and final netlists
+   * - ``throttle``
+     - 1, 2, 3, 5, 40 and 9 cycles, one from the threshold, one while the
+       counter saturates
+     - 3
+     - 3 from each of the four starts
+   * - ``random``, seed 1
+     - three forced alarms of 1 to 20 cycles in each phase, and those of the
+       supply level, the longest 236 cycles
+     - 37 printed, 3 with the record kept
+     - 37 printed from each start
+   * - ``random``, seed 2, ring phase 1.3 ns
+     - as for seed 1, the longest 219 cycles
+     - 20 printed, 3 with the record kept
+     - 20 printed from each start
+   * - ``random``, seed 3, ring phase 3.6 ns
+     - as for seed 1, the longest 278 cycles
+     - 79 printed, 3 with the record kept
+     - 79 printed from each start
+
+The printed figures come from the sign-off of 4066251: the RTL ones from its
+bench check and the netlist ones from its gate-level simulation, which starts
+each run from three random states and from all ones. Every run passed, with
+no output bit differing from the reference model in any cycle. The sign-off
+figure ``bench_throttle_latency_cycles`` is 3 and meets its goal of 3, but the
+largest figure over the runs is 79.
+
+The printed figures of the random runs are wrong. The testbench deletes its
+issue record of each cycle 200 cycles later, unless an alarm is high or
+waits to be judged. In the cycle in which an alarm falls, that test sees the
+alarm low before the alarm is queued for judgement, so an alarm longer than
+200 cycles loses the record of the cycle 200 cycles before its fall, and the
+judgement starts after that gap. Only the supply-level alarms of the random
+runs last that long. Release 1.0's runs printed 3, so none of its alarms did.
+A copy of the testbench that also keeps the record while the alarm was high
+in the cycle before printed 3 in all four runs at the RTL, and in each of the
+three long alarms every cycle from the third after the rise to the second
+after the fall showed at most two issues. That copy was run in a build folder
+only. The testbench of the repository is not mended yet, so its random runs
+still print these figures, and the netlists were not run with the mended
+copy.
+
+The alarm path on the final layout of 4066251 starts at the sensor's
+``alarm`` pin and passes one AND gate into ``u_throttle.throttled``, as in
+release 1.1. Its setup slack is 726.2 ps at SS and its hold slack 232.1 ps at
+FF (hold at SS 249.9 ps, setup at FF 789.0 ps). These come from
+``report_checks -from u_droop_sensor/alarm`` in a separate session on the
+final DEF with the sign-off's extracted parasitics of each corner and the
+functional constraints. Sign-off's own report gives the same 789.0 ps of
+setup from the alarm pin at FF, and at SS the register's worst setup path
+starts at the core reset synchronizer (480.8 ps).
+
+Not checked, as for release 1.1: the sensor's analog behaviour and its own
+delay, an alarm that changes within a cycle of the clock edge, and the latency
+at the sensor pin on silicon beyond what static timing covers.
+
+Views
+~~~~~
+
+The derivative's hand-off views, their read-back and the margins of its
+timing models against the port budgets are given in the record Hand-off
+views.
