@@ -419,12 +419,15 @@ in the plan. Checks named without a configuration are those of
        is carried to one predecoder for each half of the array, so that each
        predecoded line drives 64 multiplexers, unless the trial placement
        shows that one tree meets the budget.
-     - placed and signed-off timing of the load-wakeup and load-cancel
-       paths, with the segment split in the placement record
-     - Placed at +4.1 ps (wakeup) and +9.1 ps (cancel) with one predecoder;
-       the split into halves placed at -1.3 ps and was not kept. Signed off at
-       -1.8 ps on seven wakeup ends in the first full pass, listed as open
-       (record Derivative torun_iq64, make iq64-signoff of 3de5b92)
+     - sign-off ``slack`` at SS on the load-wakeup and load-cancel paths,
+       with the segment split of both paths placed and routed (records
+       Derivative torun_iq64 and Derivative torun_iq64: closure)
+     - pass with one predecoder: +5.8 ps at SS from ``load_wake_tag[12]`` to
+       ``u_entry_array.high_match[171]`` in the whole sign-off run with the
+       release bars on the layout of 4066251 (sign-off of 4066251); the
+       routed cancel path keeps +14.5 ps with sign-off's parasitics. The
+       first full pass missed by 1.8 ps (3de5b92), and the split into halves
+       placed at -1.3 ps and was not kept
    * - 26
      - Release 1.1 has 1.82% on VSS at the macros, 0.18% from the limit. The
        bumps keep their 40 um checkerboard from the lower-left corner, so the
@@ -440,10 +443,10 @@ in the plan. Checks named without a configuration are those of
        the flow's own power-grid analysis, before routing.
      - the flow's drop at the first placement, in its run record; sign-off
        ``ir`` on both rails at the macros, the cells and the sensor pins
-     - Flow's drop at the placement 1.08% / 1.78% at the macros (default
-       activity). Sign-off ``ir`` passes: 1.13% / 1.81% at the macros, 0.71% /
-       1.12% at the cells, 0.91% / 0.82% at the sensor pins (make
-       iq64-signoff of 3de5b92)
+     - pass: the flow's drop at the placement 1.08% / 1.78% at the macros
+       with default activity (03dcfe9); sign-off ``ir`` 1.13% / 1.81% at the
+       macros, 0.71% / 1.10% at the cells and 0.91% / 0.82% at the sensor
+       pins (VDD / VSS), sign-off of 4066251
    * - 27
      - The first full pass of the derivative is planned to fail somewhere. A
        ``make signoff`` that also runs ``torun_iq64`` then fails as a whole,
@@ -460,10 +463,11 @@ in the plan. Checks named without a configuration are those of
        module, script and check.
      - ``make signoff`` and the derivative's target from one clean
        checkout, with the verdict of each configuration in the README
-     - ``make signoff`` of 3c9036b ended in ``SIGNOFF PASS torun_iq`` and
-       ``SIGNOFF PASS torun_iq_eco1``, and ``make iq64-signoff`` in the same
-       checkout in ``SIGNOFF OPEN torun_iq64``, its misses listed under
-       ``torun_iq64``
+     - ``SIGNOFF PASS torun_iq64`` (29 passed) with the release bars and no
+       row of ``torun_iq64`` left in the pending list, sign-off of 4066251;
+       ``make signoff`` of 3c9036b ended in ``SIGNOFF PASS torun_iq`` and
+       ``SIGNOFF PASS torun_iq_eco1``. The run of all three from one clean
+       checkout is not made yet
    * - 28
      - A landing that stitches a derivative chain of 690 flops, or places
        the sensor at one third of the release's width (60.4 um instead of
@@ -478,9 +482,13 @@ in the plan. Checks named without a configuration are those of
        and the floorplan and scan script with the derivative's targets.
      - the CI log with both flows and its wall time; the floorplan script
        seen to fail once on a sensor at the release's position
-     - CI runs both groups side by side (26 steps in 865 s in a clean clone
-       of 60dead9 with an empty HOME). The floorplan check fails on the sensor at the
-       release's position, and the scan check on a chain of 690 flops
+     - CI ran both groups side by side (26 steps in 865 s in a clean clone
+       of 60dead9 with an empty HOME); no CI run of the closure commits is
+       recorded. On the layout of 4066251 the floorplan check passes (28
+       items) and fails on the sensor at the release's position, a shifted
+       macro group, an issue pin in the centre gap and a ring chain that
+       takes a ``clk`` flop; the scan check passes and fails on a chain of
+       690 flops and on an inverting chain
    * - 29
      - The plan's early estimate put 1.6:1 on the core, while the release and
        the derivative hold the die to 1.6:1.
@@ -488,8 +496,8 @@ in the plan. Checks named without a configuration are those of
      - The ratio is that of the die, stated once in the plan's Floorplan
        section.
      - the floorplan script's outline check on both layouts
-     - Outline check passes on both layouts (1.597:1 and 1.599:1, make
-       signoff and make iq64-signoff of 3de5b92)
+     - pass: 1.597:1 on the release's layout (make signoff of 3de5b92) and
+       1.599:1 on the derivative's layout of 4066251
    * - 30
      - Bit 6 of PEAK and OCCUPANCY is set only when a thread holds 64
        entries. A mutant that ties it to 0 would survive, and a rule that
@@ -501,9 +509,11 @@ in the plan. Checks named without a configuration are those of
        written from the interface specification, with the model's function
        unchanged and no check removed or weakened. The specification gives
        the values of both blocks.
-     - ``bench`` and ``mutants``
-     - Bench 12 runs pass, mutants 27 of 30 and 20 of 20. A copy of the RTL
+     - sign-off ``bench``, ``coverage`` and ``mutants``
+     - pass: 12 bench runs, coverage 100% of 588 lines and 175 branches,
+       mutants 27 of 30 and 20 of 20, sign-off of 4066251. A copy of the RTL
        with bit 6 of OCCUPANCY or PEAK tied to 0 fails the ``credits`` run
+       (a8e4354)
    * - 31
      - Release 1.0's final DEF is not committed, so a rebuild that differs
        passes ``make signoff`` unless it is compared by hand.
@@ -513,4 +523,5 @@ in the plan. Checks named without a configuration are those of
      - the comparison, seen to fail once on a changed DEF and passing in
        ``make signoff``
      - The comparison fails on a DEF with one byte changed and on a missing
-       DEF (``tests/cases/digests``), and passed in ``make signoff`` of 3de5b92
+       DEF (``tests/cases/digests``), and passed in ``make signoff`` of
+       3de5b92 and of 3c9036b. It has not run at 4066251
