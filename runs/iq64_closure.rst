@@ -202,3 +202,34 @@ Threshold mix
 The SLVT share is 23.9% after placement and 25.7% of 93,614 cells on the
 final layout of T3, against the specification's 28%
 (``scripts/check_vt_mix.tcl``).
+
+Whole sign-off of T3
+--------------------
+
+The layout of T3 then passed every check of the sign-off command with the
+release bars (``signoff run signoff/torun_iq64.toml --release -j 4``, 4,910 s
+on a machine shared with other runs): ``SIGNOFF PASS torun_iq64: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``.
+
+===== ====== ========= ========
+Mode  Corner Setup WNS Hold WNS
+===== ====== ========= ========
+func  SS     +5.8 ps   +25.4 ps
+func  TT     +101.2 ps +19.0 ps
+func  FF     +144.5 ps +12.3 ps
+shift SS     +234.7 ps +25.4 ps
+shift TT     +531.4 ps +19.0 ps
+shift FF     +691.1 ps +12.3 ps
+===== ====== ========= ========
+
+Clock skew is 23.5 ps and port skew 12.6 ps, against 23.9 and 14.7 ps in the
+first pass. The registers' mean clock arrival is 221.7 ps at SS, 165.7 ps at
+TT and 135.5 ps at FF. The worst slew is 0.2496 ns at SS on
+``u_entry_array.g_entry[55].u_static_gate.u_icg/SE``, and no port meets
+logic without its buffer. The static drop at the payload macros is 7.94 mV
+(1.14%) on VDD and 12.7 mV (1.81%) on VSS, as in the first pass, and the
+power of the sustained workload is 64.3 mW, of which the macros take 40.6 mW.
+The mutant check caught 27 of 30 and 20 of 20 with the three survivors of
+the first pass, which ``make iq64-mutants`` proves to change no output
+(record Mutants and coverage). The deck ran on 55 of the die's 273 windows,
+as before.
