@@ -194,8 +194,8 @@ early ones. The core scan rows hold eleven pins against the release's eight.
 The tightest setup margins are those of the load wakeup (32 ps, 19 ps less
 than in the release, with 128 comparators to reach against 96) and the issued
 tags (49 ps). The input hold margins grew, most at the dispatch pins (from
-7 to 44 ps at SS). The derivative is not signed off, and these margins do not
-replace the sign-off timing of its flat layout.
+7 to 44 ps at SS). These margins do not replace the sign-off timing of
+the derivative's flat layout.
 
 Not checked for the derivative: the GDS and the stub (present only), the
 layout against a clean rebuild, and the views of a signed-off database.
