@@ -466,8 +466,12 @@ in the plan. Checks named without a configuration are those of
      - ``SIGNOFF PASS torun_iq64`` (29 passed) with the release bars and no
        row of ``torun_iq64`` left in the pending list, sign-off of 4066251;
        ``make signoff`` of 3c9036b ended in ``SIGNOFF PASS torun_iq`` and
-       ``SIGNOFF PASS torun_iq_eco1``. The run of all three from one clean
-       checkout is not made yet
+       ``SIGNOFF PASS torun_iq_eco1``. ``make signoff`` from a clean checkout
+       of 8c239b2 signed off all three configurations (``SIGNOFF PASS
+       torun_iq``, 28 passed; ``torun_iq_eco1``, 29; ``torun_iq64``,
+       RECORD_N) with every own step passing and the pending list empty, and
+       the derivative's release run in the same checkout ended in
+       RELEASE_VERDICT
    * - 28
      - A landing that stitches a derivative chain of 690 flops, or places
        the sensor at one third of the release's width (60.4 um instead of
@@ -483,8 +487,9 @@ in the plan. Checks named without a configuration are those of
      - the CI log with both flows and its wall time; the floorplan script
        seen to fail once on a sensor at the release's position
      - CI ran both groups side by side (26 steps in 865 s in a clean clone
-       of 60dead9 with an empty HOME); no CI run of the closure commits is
-       recorded. On the layout of 4066251 the floorplan check passes (28
+       of 60dead9 with an empty HOME). CI of 8c239b2 passed its 26 steps in
+       1,562 s, beside ``make signoff`` on the same machine, and so over the
+       20-minute aim. On the layout of 4066251 the floorplan check passes (28
        items) and fails on the sensor at the release's position, a shifted
        macro group, an issue pin in the centre gap and a ring chain that
        takes a ``clk`` flop; the scan check passes and fails on a chain of
@@ -524,4 +529,5 @@ in the plan. Checks named without a configuration are those of
        ``make signoff``
      - The comparison fails on a DEF with one byte changed and on a missing
        DEF (``tests/cases/digests``), and passed in ``make signoff`` of
-       3de5b92 and of 3c9036b. It has not run at 4066251
+       3de5b92 and of 3c9036b, and of 8c239b2 with the derivative's final DEF
+       added as release 2.0's digest

@@ -622,8 +622,12 @@ with the release bars, in which no item may stand open. It ended in
 ``SIGNOFF PASS torun_iq64: 29 passed``, with frozen, antenna, rebuilt, levels
 and faults not applicable. An earlier run of its slack and electrical checks
 alone on the same layout gave the same timing. Figures of the project's
-scripts were read from the same layout with ``DESIGN=torun_iq64``. No release
-run from a clean checkout has been made yet.
+scripts were read from the same layout with ``DESIGN=torun_iq64``. Release
+2.0's ``make signoff`` from a clean checkout of 8c239b2 rebuilt the same
+layout byte for byte (its final DEF is release 2.0's digest in
+``runs/release_defs.sha256``) and signed it off again, with the derivative's
+mended testbench (``SIGNOFF PASS torun_iq64: RECORD_COUNT``), and the release
+run in the same checkout ended in ``RELEASE_VERDICT``.
 
 Differences from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -927,9 +931,9 @@ latency): from the cycle in which ``alarm`` rises at the sensor's pin, the
 issue ports show at most two valid micro-ops within 3 cycles. The entry
 count changes neither the alarm register nor the select limit, but at 64
 entries more micro-ops wait when the alarm rises. The derivative's bench is
-release 1.1's at ``ENTRIES`` = 64, with the same measurement, the same
-comparison of every output bit with the reference model in every cycle, and
-the same alarm cases.
+release 1.1's at ``ENTRIES`` = 64, with the same measurement (mended as
+below for long alarms), the same comparison of every output bit with the
+reference model in every cycle, and the same alarm cases.
 
 .. list-table::
    :header-rows: 1
@@ -946,38 +950,36 @@ the same alarm cases.
    * - ``random``, seed 1
      - three forced alarms of 1 to 20 cycles in each phase, and those of the
        supply level, the longest 236 cycles
-     - 37 printed, 3 with the record kept
-     - 37 printed from each start
+     - 3
+     - 3 from each of the four starts
    * - ``random``, seed 2, ring phase 1.3 ns
      - as for seed 1, the longest 219 cycles
-     - 20 printed, 3 with the record kept
-     - 20 printed from each start
+     - 3
+     - 3 from each of the four starts
    * - ``random``, seed 3, ring phase 3.6 ns
      - as for seed 1, the longest 278 cycles
-     - 79 printed, 3 with the record kept
-     - 79 printed from each start
+     - 3
+     - 3 from each of the four starts
 
-The printed figures come from the sign-off of 4066251: the RTL ones from its
-bench check and the netlist ones from its gate-level simulation, which starts
-each run from three random states and from all ones. Every run passed, with
-no output bit differing from the reference model in any cycle. The sign-off
-figure ``bench_throttle_latency_cycles`` is 3 and meets its goal of 3, but the
-largest figure over the runs is 79.
+The figures come from the sign-off run of ``make signoff`` from a clean
+checkout of 8c239b2: the RTL ones from its bench check and the netlist ones
+from its gate-level simulation, which starts each run from three random
+states and from all ones. Every run passed, with no output bit differing from
+the reference model in any cycle.
 
-The printed figures of the random runs are wrong. The testbench deletes its
-issue record of each cycle 200 cycles later, unless an alarm is high or
-waits to be judged. In the cycle in which an alarm falls, that test sees the
-alarm low before the alarm is queued for judgement, so an alarm longer than
-200 cycles loses the record of the cycle 200 cycles before its fall, and the
-judgement starts after that gap. Only the supply-level alarms of the random
-runs last that long. Release 1.0's runs printed 3, so none of its alarms did.
-A copy of the testbench that also keeps the record while the alarm was high
-in the cycle before printed 3 in all four runs at the RTL, and in each of the
-three long alarms every cycle from the third after the rise to the second
-after the fall showed at most two issues. That copy was run in a build folder
-only. The testbench of the repository is not mended yet, so its random runs
-still print these figures, and the netlists were not run with the mended
-copy.
+The alarms of the supply level in the random runs last longer than any of
+release 1.1, and they showed a fault of the testbench that release 1.1's runs
+never reach. The testbench deletes its issue record of each cycle 200 cycles
+later, unless an alarm is high or waits to be judged. In the cycle in which
+an alarm falls, the alarm was already low and not yet queued for judgement,
+so an alarm longer than 200 cycles lost the record of the cycle 200 cycles
+before its fall, and its judgement started after that gap. The sign-off of
+4066251, with that testbench, printed 37, 20 and 79 for the three random
+runs, while the ``throttle`` run gave 3. The derivative's testbench now keeps
+the record while the alarm was high in the cycle before (``iq64/tb.patch``,
+commit 6c32fd4), so that every alarm is judged and measured from its rise.
+The testbench of releases 1.0 and 1.1 keeps the fault, and its runs have no
+alarm that long.
 
 The alarm path on the final layout of 4066251 starts at the sensor's
 ``alarm`` pin and passes one AND gate into ``u_throttle.throttled``, as in

@@ -408,3 +408,26 @@ tree on. Areas are the core area.
      - 0 router violations
      - 24,660
      - record Derivative torun_iq64: closure
+   * - ``make signoff`` from a clean checkout, all three configurations
+     - 8c239b2
+     - the three layouts to GDS, digests, sign-off of all three, own checks,
+       views of release 1.1 and of the derivative
+     - sign-off +17.4 (1.0), +18.4 (1.1), +5.8 (``torun_iq64``)
+     - 0, 0, 0
+     - +12.7, +12.7, +12.3 (FF, sign-off)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 19,285 and 24,660
+     - record Whole sign-off, section Release 2.0 (SIGNOFF PASS for all
+       three, final DEFs equal to the digests)
+   * - release run of ``torun_iq64``, ``signoff run signoff/torun_iq64.toml
+       --release``
+     - 8c239b2
+     - whole sign-off with the release bars
+     - sign-off +5.8
+     - 0
+     - +12.3 (FF, sign-off)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 24,660
+     - record Whole sign-off, section Release 2.0 (RELEASE_SHORT)

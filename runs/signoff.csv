@@ -20,19 +20,19 @@ torun_iq64,bench_dependent_issue_gap_cycles,1
 torun_iq64,bench_dispatch_to_issue_cycles,4
 torun_iq64,bench_issue_per_cycle,4
 torun_iq64,bench_throttle_latency_cycles,3
-torun_iq64,cell_area_um2,11841.9
+torun_iq64,cell_area_um2,11728.4
 torun_iq64,core_area_um2,24660
 torun_iq64,die_area_um2,26075.1
 torun_iq64,excepted_endpoints,1220
 torun_iq64,exceptions,18
-torun_iq64,hold_slack_ns,0.012406
+torun_iq64,hold_slack_ns,0.012341
 torun_iq64,max_delays_ns,1.176
 torun_iq64,period_ns,1.176
-torun_iq64,power_mw,64.3691
-torun_iq64,setup_slack_ns,-0.001832
+torun_iq64,power_mw,64.3228
+torun_iq64,setup_slack_ns,0.00584
 torun_iq64,synth_cells,73356
 torun_iq64,timed_endpoints,32672
-torun_iq64,wire_length_um,1.00248e+06
+torun_iq64,wire_length_um,999732
 torun_iq_eco1,bench_dependent_issue_gap_cycles,1
 torun_iq_eco1,bench_dispatch_to_issue_cycles,4
 torun_iq_eco1,bench_issue_per_cycle,4

@@ -442,3 +442,31 @@ files beside it. ``make signoff`` passed all 25 steps in 3,746 s:
 DEF byte for byte and ended in ``SIGNOFF OPEN torun_iq64 (not signed off):
 26 passed; open: slack, electrical``, with its nine own steps passing in
 72.6 minutes. No figure of ``runs/signoff.csv`` changed.
+
+Release 2.0
+-----------
+
+``make signoff`` from a clean checkout of 8c239b2, with the locked files
+beside it and an empty HOME, rebuilt releases 1.0 and 1.1 and the derivative
+``torun_iq64``, ran the sign-off command on all three, the project's own
+checks on all three layouts, and the views of release 1.1 and of the
+derivative. The derivative's part ran beside the releases', on a machine that
+a CI run shared for its first 26 minutes. It passed all STEP_COUNT steps in
+STEP_SECONDS s:
+
+.. code-block:: text
+
+SIGNOFF_EXCERPT
+
+The final DEFs of releases 1.0, 1.1 and 2.0 equal the digests in
+``runs/release_defs.sha256``. The derivative's sign-off figures equal those
+of its closure run (record Derivative torun_iq64: closure), and the bench
+check printed a throttle latency of 3 in all four of its alarm runs, with the
+mended testbench.
+
+The release run ``signoff run signoff/torun_iq64.toml --release -j 4`` ran
+in the same checkout after the derivative's recorded run: RELEASE_LINE. A
+first release run, started beside the three recorded runs, was stopped when
+the machine ran out of memory and the kernel killed a process of 7.3 GB. The
+recorded runs went on and passed, and the release run was started again once
+release 1.1's run had ended.
