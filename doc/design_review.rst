@@ -469,9 +469,9 @@ in the plan. Checks named without a configuration are those of
        ``SIGNOFF PASS torun_iq_eco1``. ``make signoff`` from a clean checkout
        of 8c239b2 signed off all three configurations (``SIGNOFF PASS
        torun_iq``, 28 passed; ``torun_iq_eco1``, 29; ``torun_iq64``,
-       RECORD_N) with every own step passing and the pending list empty, and
+       28) with every own step passing and the pending list empty, and
        the derivative's release run in the same checkout ended in
-       RELEASE_VERDICT
+       no verdict yet (still running, every check so far passed)
    * - 28
      - A landing that stitches a derivative chain of 690 flops, or places
        the sensor at one third of the release's width (60.4 um instead of
@@ -488,8 +488,9 @@ in the plan. Checks named without a configuration are those of
        seen to fail once on a sensor at the release's position
      - CI ran both groups side by side (26 steps in 865 s in a clean clone
        of 60dead9 with an empty HOME). CI of 8c239b2 passed its 26 steps in
-       1,562 s, beside ``make signoff`` on the same machine, and so over the
-       20-minute aim. On the layout of 4066251 the floorplan check passes (28
+       1,562 s, beside ``make signoff`` on the same machine, and CI of
+       945aaf4 in 1,633 s beside the derivative's release run, both over the
+       20-minute aim on a shared machine. On the layout of 4066251 the floorplan check passes (28
        items) and fails on the sensor at the release's position, a shifted
        macro group, an issue pin in the centre gap and a ring chain that
        takes a ``clk`` flop; the scan check passes and fails on a chain of

@@ -626,8 +626,8 @@ scripts were read from the same layout with ``DESIGN=torun_iq64``. Release
 2.0's ``make signoff`` from a clean checkout of 8c239b2 rebuilt the same
 layout byte for byte (its final DEF is release 2.0's digest in
 ``runs/release_defs.sha256``) and signed it off again, with the derivative's
-mended testbench (``SIGNOFF PASS torun_iq64: RECORD_COUNT``), and the release
-run in the same checkout ended in ``RELEASE_VERDICT``.
+mended testbench (``SIGNOFF PASS torun_iq64: 28 passed``), and the release
+run in the same checkout ended in no verdict yet (it was still running, with every check so far passed).
 
 Differences from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

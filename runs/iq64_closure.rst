@@ -233,3 +233,38 @@ The mutant check caught 27 of 30 and 20 of 20 with the three survivors of
 the first pass, which ``make iq64-mutants`` proves to change no output
 (record Mutants and coverage). The deck ran on 55 of the die's 273 windows,
 as before.
+
+Landing run
+-----------
+
+``make signoff`` from a clean checkout of 8c239b2 rebuilt the derivative
+from an empty build folder to the same final DEF (sha256 4d988c34..., release
+2.0's digest) beside both releases, and its recorded sign-off ended in
+``SIGNOFF PASS torun_iq64: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`` with every figure of T3. The record check
+is not applicable in a recorded run. The own steps on its layout passed:
+floorplan, clock report, threshold mix on the placed and final layouts, scan
+shift and reset simulation of the final netlist, the proofs of the surviving
+mutants, the views with their read-back check, and the timing models against
+the port budgets (record Whole sign-off, section Release 2.0). The bench now
+prints a throttle latency of 3 in every alarm run, on the RTL and on both
+netlists.
+
+Wall times
+----------
+
+=================================================== ===========
+Run                                                 Time
+=================================================== ===========
+T1, flow from synthesis to the ECO stage, 8 threads 9.5 min
+T1, sign-off of slack and electrical, four jobs     17.2 min
+T3, flow from the placement to GDS, 8 threads       7.5 min
+T3, sign-off of slack and electrical, four jobs     19.1 min
+T3, whole sign-off with the release bars, four      81.8 min
+jobs, on a shared machine
+derivative from an empty build folder, 8 threads    10.6 min
+``make signoff`` of 8c239b2, all three              136.2 min
+release run of 8c239b2, four jobs                   not finished
+CI of 8c239b2, beside ``make signoff``              26.0 min
+CI of 945aaf4, beside the release run               27.2 min
+=================================================== ===========

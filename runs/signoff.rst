@@ -451,12 +451,28 @@ beside it and an empty HOME, rebuilt releases 1.0 and 1.1 and the derivative
 ``torun_iq64``, ran the sign-off command on all three, the project's own
 checks on all three layouts, and the views of release 1.1 and of the
 derivative. The derivative's part ran beside the releases', on a machine that
-a CI run shared for its first 26 minutes. It passed all STEP_COUNT steps in
-STEP_SECONDS s:
+a CI run shared for its first 26 minutes. It passed all 26 steps in
+8,173 s, the derivative's fourteen counted as one:
 
 .. code-block:: text
 
-SIGNOFF_EXCERPT
+   PASS layout (859 s)
+   PASS layout_eco1 (125 s)
+   SIGNOFF PASS torun_iq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS torun_iq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   DONE derivative, exit 0 (1490 s more)
+     PASS layout (1199 s)
+     PASS signoff (5793 s)
+     SIGNOFF PASS torun_iq64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     PASS mutant_proofs (459 s)
+     PASS views (148 s)
+     PASS check_views (81 s)
+     14 passed, 0 failed
+   PASS derivative (0 s)
+   PASS release 1.0: build/flow/results/asap7/torun_iq/eco/6_final.def is 58a51c05...
+   PASS release 1.1: build/flow/results/asap7/torun_iq/eco1/6_final.def is c77b4aa7...
+   PASS release 2.0: build/iq64/flow/results/asap7/torun_iq64/eco/6_final.def is 4d988c34...
+   26 passed, 0 failed
 
 The final DEFs of releases 1.0, 1.1 and 2.0 equal the digests in
 ``runs/release_defs.sha256``. The derivative's sign-off figures equal those
@@ -465,7 +481,8 @@ check printed a throttle latency of 3 in all four of its alarm runs, with the
 mended testbench.
 
 The release run ``signoff run signoff/torun_iq64.toml --release -j 4`` ran
-in the same checkout after the derivative's recorded run: RELEASE_LINE. A
+in the same checkout into a folder of its own, started while the
+derivative's recorded run was in its last checks: it was still running when this was written, with every check so far passed. A
 first release run, started beside the three recorded runs, was stopped when
 the machine ran out of memory and the kernel killed a process of 7.3 GB. The
 recorded runs went on and passed, and the release run was started again once
