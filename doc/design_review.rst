@@ -471,7 +471,7 @@ in the plan. Checks named without a configuration are those of
        torun_iq``, 28 passed; ``torun_iq_eco1``, 29; ``torun_iq64``,
        28) with every own step passing and the pending list empty, and
        the derivative's release run in the same checkout ended in
-       no verdict yet (still running, every check so far passed)
+       ``SIGNOFF PASS torun_iq64: 29 passed``
    * - 28
      - A landing that stitches a derivative chain of 690 flops, or places
        the sensor at one third of the release's width (60.4 um instead of

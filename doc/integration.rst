@@ -627,7 +627,7 @@ scripts were read from the same layout with ``DESIGN=torun_iq64``. Release
 layout byte for byte (its final DEF is release 2.0's digest in
 ``runs/release_defs.sha256``) and signed it off again, with the derivative's
 mended testbench (``SIGNOFF PASS torun_iq64: 28 passed``), and the release
-run in the same checkout ended in no verdict yet (it was still running, with every check so far passed).
+run in the same checkout ended in ``SIGNOFF PASS torun_iq64: 29 passed``.
 
 Differences from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -264,7 +264,7 @@ T3, whole sign-off with the release bars, four      81.8 min
 jobs, on a shared machine
 derivative from an empty build folder, 8 threads    10.6 min
 ``make signoff`` of 8c239b2, all three              136.2 min
-release run of 8c239b2, four jobs                   not finished
+release run of 8c239b2, four jobs                   95.8 min
 CI of 8c239b2, beside ``make signoff``              26.0 min
 CI of 945aaf4, beside the release run               27.2 min
 =================================================== ===========

@@ -430,4 +430,4 @@ tree on. Areas are the core area.
      - as above
      - 0 router violations; deck clean but for stock rules
      - 24,660
-     - record Whole sign-off, section Release 2.0 (running, every check so far passed)
+     - record Whole sign-off, section Release 2.0 (SIGNOFF PASS torun_iq64: 29 passed)

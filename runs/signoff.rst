@@ -482,7 +482,7 @@ mended testbench.
 
 The release run ``signoff run signoff/torun_iq64.toml --release -j 4`` ran
 in the same checkout into a folder of its own, started while the
-derivative's recorded run was in its last checks: it was still running when this was written, with every check so far passed. A
+derivative's recorded run was in its last checks: ``SIGNOFF PASS torun_iq64: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` after 95.8 min. A
 first release run, started beside the three recorded runs, was stopped when
 the machine ran out of memory and the kernel killed a process of 7.3 GB. The
 recorded runs went on and passed, and the release run was started again once
