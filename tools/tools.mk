@@ -383,3 +383,39 @@ flow-ir-place: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(IR_CONF
 	  $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) flow/ir_place.tcl > $(IR_PLACE_DIR)/ir.log 2>&1 \
 	  || { tail -20 $(IR_PLACE_DIR)/ir.log; exit 1; }
 	python3 scripts/ir_summary.py $(IR_PLACE_DIR) $(FLOW_RESULTS)/3_place.def | tee $(IR_PLACE_DIR)/summary.txt
+
+# release 2.1: spare cells on a copy of the timing ECO stage's final database, in a flow variant
+# of its own, so that the release before stays as it is. The stage writes the fill stage of its
+# variant, whose final report and GDS merge are the flow's.
+SPARE_VARIANT := spare
+SPARE_RESULTS := $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(SPARE_VARIANT)
+SPARE_LOGS := $(FLOW_BUILD)/logs/asap7/$(DESIGN)/$(SPARE_VARIANT)
+SPARE_SCRIPT ?= flow/spares.tcl
+SPARE_RUN = FLOW_VARIANT=$(SPARE_VARIANT) SPARE_INPUT_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) \
+	$(SPARE_SETTINGS) RUN_SCRIPT=$(abspath $(SPARE_SCRIPT)) RUN_LOG_NAME_STEM=6_0_spares
+
+$(MANIFESTS)/$(SPARE_VARIANT)/spares.sha256: $(ECO_RESULTS)/6_final.odb $(SPARE_SCRIPT) $(SPARE_FILES) \
+  $(FLOW_FILES) $(FUNC_SDC) FORCE
+	$(call manifest,$(FLOW_SETTINGS) $(SPARE_RUN))
+
+$(addprefix $(SPARE_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc) &: $(MANIFESTS)/$(SPARE_VARIANT)/spares.sha256
+	$(ORFS) $(SPARE_RUN) run > /dev/null || { tail -30 $(SPARE_LOGS)/6_0_spares.log; exit 1; }
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc
+
+$(MANIFESTS)/$(SPARE_VARIANT)/final.sha256: $(SPARE_RESULTS)/6_1_fill.odb $(SPARE_RESULTS)/6_1_fill.sdc \
+  $(FINAL_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS) FLOW_VARIANT=$(SPARE_VARIANT))
+
+$(call final_results,$(SPARE_RESULTS)) &: $(MANIFESTS)/$(SPARE_VARIANT)/final.sha256
+	$(ORFS) FLOW_VARIANT=$(SPARE_VARIANT) do-6_report
+
+$(MANIFESTS)/$(SPARE_VARIANT)/gds.sha256: $(SPARE_RESULTS)/6_final.def $(FLOW_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS) FLOW_VARIANT=$(SPARE_VARIANT))
+
+$(SPARE_RESULTS)/6_final.gds: $(MANIFESTS)/$(SPARE_VARIANT)/gds.sha256
+	$(ORFS) FLOW_VARIANT=$(SPARE_VARIANT) do-gds
+
+.PHONY: flow-spare flow-spare-gds
+flow-spare: $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/6_final.sdc
+
+flow-spare-gds: $(SPARE_RESULTS)/6_final.gds
