@@ -37,6 +37,10 @@ GRT_FILES = $(FLOW_FILES) flow/pre_route.tcl flow/report_route.tcl flow/summary.
 ROUTE_FILES = $(FLOW_FILES)
 FINAL_FILES = $(FLOW_FILES) flow/final.tcl flow/report_final.tcl flow/summary.tcl
 ECO_FILES = $(FLOW_FILES) $(FUNC_SDC) flow/eco.tcl
+# spare cells of release 2.1: the cluster's cells, the grid's pitch in um, and how far (x plus
+# y, in um) a cluster may stand from its grid point
+SPARE_FILES = flow/spare_cluster.tsv
+SPARE_SETTINGS = SPARE_CLUSTER=$(CURDIR)/flow/spare_cluster.tsv SPARE_PITCH_X=20 SPARE_PITCH_Y=15 SPARE_SEARCH=8
 
 include tools/tools.mk
 
@@ -203,6 +207,20 @@ IQ64_VIEWS := $(IQ64_BUILD)/views
 
 iq64-picture: iq64-source
 	$(IQ64_MAKE) picture
+
+# release 2.1: release 2.0's layout with spare cells, to GDS, and its views in build/iq64/views_spare
+IQ64_SPARE_RESULTS := $(IQ64_BUILD)/flow/results/asap7/$(IQ64)/spare
+IQ64_SPARE_VIEWS := $(IQ64_BUILD)/views_spare
+
+.PHONY: iq64-spare-gds iq64-spare-views iq64-spare-check-views
+iq64-spare-gds: iq64-source
+	$(IQ64_MAKE) flow-spare-gds
+
+iq64-spare-views: iq64-source
+	$(IQ64_MAKE) VIEWS_INPUT=$(IQ64_SPARE_RESULTS) VIEWS_DIR=$(IQ64_SPARE_VIEWS) views
+
+iq64-spare-check-views: iq64-source
+	$(IQ64_MAKE) VIEWS_INPUT=$(IQ64_SPARE_RESULTS) VIEWS_DIR=$(IQ64_SPARE_VIEWS) check-views
 
 iq64-views: iq64-source
 	$(IQ64_MAKE) VIEWS_DIR=$(IQ64_VIEWS) views
