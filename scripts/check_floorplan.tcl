@@ -226,7 +226,10 @@ proc scan_sinks {net} {
 }
 
 proc check_chains {block} {
-    set flops [lmap inst [$block getInsts] { expr {[scan_flop $inst] ? $inst : [continue]} }]
+    # spare flops (release 2.1's cells named spare_*) have their clock and scan pins tied, and
+    # belong to no chain; they are left out, and counted in the coverage line
+    set flops [lmap inst [$block getInsts] { expr {[scan_flop $inst] && ![string match spare_* [$inst getName]] ? $inst : [continue]} }]
+    set spares [llength [lmap inst [$block getInsts] { expr {[scan_flop $inst] && [string match spare_* [$inst getName]] ? $inst : [continue]} }]]
     if {![llength $flops]} {
         item chains 0 "no scan flops in the layout, so no chain is stitched"
         return
@@ -272,7 +275,8 @@ proc check_chains {block} {
         item "chain $index" [expr {$fault eq ""}] [expr {$fault eq "" ? "$input to $expected through $length scan flops on $wanted" : "$input $fault"}]
     }
     set off [lmap inst $flops { expr {[dict exists $on_chain [$inst getName]] ? [continue] : [$inst getName]} }]
-    item "chain coverage" [expr {![llength $off]}] "[dict size $on_chain] of [llength $flops] scan flops on a chain[expr {[llength $off] ? ", off: [some $off 3]" : ""}]"
+    set left_out [expr {$spares ? ", $spares spare flops (spare_*) left out" : ""}]
+    item "chain coverage" [expr {![llength $off]}] "[dict size $on_chain] of [llength $flops] scan flops on a chain[expr {[llength $off] ? ", off: [some $off 3]" : ""}]$left_out"
 }
 
 proc check_register_clocks {block} {

@@ -129,11 +129,13 @@ proc statistics {values} {
 }
 
 # edge-triggered registers of the clock, without macros and clock gates
+# spare cells (release 2.1's spare_*) are left out: their flops' clock pins are tied low, and a
+# spare flop is no register of any clock
 proc clock_registers {clock} {
     set found {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
-        if {[get_property $cell ref_name] in $::macro_masters} continue
+        if {[get_property $cell ref_name] in $::macro_masters || [string match spare_* [get_full_name $cell]]} continue
         set gate 0
         foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
             if {[sta::is_clock $out]} { set gate 1 }
@@ -204,6 +206,10 @@ proc measure {} {
     report_line "parasitics  $::spef, one extraction for all corners"
     report_line "unannotated $unannotated [expr {$unannotated == 1 ? "driver" : "drivers"}], none on a clock net"
     report_line [format "bound       %.1f%% of the period from the mean of the clock's registers" $bound_pct]
+    set spares [llength [get_cells -quiet spare_*]]
+    if {$spares} {
+        report_line "spares      $spares cells named spare_* left out, their flops' clock pins tied low"
+    }
     report_line ""
     report_line [format "%-9s %-8s %-18s %5s %8s %8s %8s %8s %8s %7s" clock corner group pins min mean max skew offset bound]
 

@@ -13,6 +13,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK"}
 POLARITY = ("non-inverting", "inverting")
 TABLE_BORDER = re.compile(r"^=+( +=+)*\s*$")
+SPARE = "spare_"
 
 # chains and the notes' section of each level. The derivative's core chains are held to release
 # 1.1's longest chain, so that its shift time per core is no longer, and its chains to one polarity.
@@ -45,7 +46,11 @@ class Netlist:
                 self.sinks[n].append((name, p))
                 if p in OUTPUT_PINS:
                     self.drivers[n] = name
-        self.flops = {name for name, (master, _) in self.cells.items() if FLOP.match(master)}
+        # spare flops (release 2.1's cells named spare_*) have their clock and scan pins tied and
+        # belong to no chain: they are left out, and counted apart
+        scan_flops = {name for name, (master, _) in self.cells.items() if FLOP.match(master)}
+        self.spares = {name for name in scan_flops if name.startswith(SPARE)}
+        self.flops = scan_flops - self.spares
 
     # scan inputs and scan outputs that a net reaches through buffers and inverters
     def next_stops(self, net):
@@ -295,7 +300,8 @@ def main():
             report(True, "chain limits", f"{cores} core chains of at most {limit} flops, every chain non-inverting")
 
     on_chain = len(netlist.flops) - unchained
-    passed = report(not unchained, "chain coverage", f"{on_chain} of {len(netlist.flops)} scan flops on a chain") and passed
+    left_out = f", {len(netlist.spares)} spare flops (spare_*) left out" if netlist.spares else ""
+    passed = report(not unchained, "chain coverage", f"{on_chain} of {len(netlist.flops)} scan flops on a chain{left_out}") and passed
     return 0 if passed else 1
 
 
