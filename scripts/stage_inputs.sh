@@ -1,22 +1,24 @@
 #!/bin/bash
 # scripts/stage_inputs.sh MANIFEST SETTINGS [INPUT...]
 # writes a stage's settings and the sha256 of each input to MANIFEST, and leaves the file and
-# its date as they are while that content stays the same
+# its date as they are while that content stays the same. Each run writes a file of its own
+# first, so that two makes that check the same stage side by side cannot meet.
 set -euo pipefail
 manifest=$1
 settings=$2
 shift 2
 mkdir -p "$(dirname "$manifest")"
-trap 'rm -f "$manifest.new"' EXIT
+new="$manifest.new.$$"
+trap 'rm -f "$new"' EXIT
 
 {
   printf 'settings  %s\n' "$settings"
   if [ $# -gt 0 ]; then
     sha256sum -- "$@"
   fi
-} > "$manifest.new"
+} > "$new"
 
-if cmp -s "$manifest.new" "$manifest"; then
+if cmp -s "$new" "$manifest"; then
   exit 0
 fi
 
@@ -27,7 +29,7 @@ if [ -f "$manifest" ]; then
     file == 1 { old[key] = $0; next }
     { seen[key] = 1 }
     old[key] != $0 { print key }
-    END { for (key in old) if (!(key in seen)) print key }' "$manifest" "$manifest.new")
+    END { for (key in old) if (!(key in seen)) print key }' "$manifest" "$new")
   count=$(echo "$names" | wc -l)
   shown=$(echo "$names" | head -5 | paste -sd' ' -)
   [ "$count" -gt 5 ] && shown="$shown and $((count - 5)) more"
@@ -35,4 +37,4 @@ if [ -f "$manifest" ]; then
 else
   echo "new manifest $manifest"
 fi
-mv "$manifest.new" "$manifest"
+mv "$new" "$manifest"
