@@ -44,7 +44,7 @@ foreach line [split [read $file] \n] {
   if {$ties ne "-"} {
     foreach tie [split $ties " "] {
       lassign [split $tie =] pin level
-      if {$level ni {lo hi} || [$cell findMTerm $pin] eq "NULL"} {
+      if {$level ni {lo hi leaf} || [$cell findMTerm $pin] eq "NULL"} {
         error "spares: $role cannot tie '$tie'"
       }
       lappend pins $pin $level
@@ -246,11 +246,68 @@ foreach entry $clusters {
   }
 }
 
+# a clock pin marked leaf joins the nearest ungated leaf of clk: the clock net of the nearest
+# register or clock gate whose clock comes from the port clk through buffers and inverters alone
+proc ungated_leaf {net} {
+  if {[dict exists $::leaf_of [$net getName]]} {
+    return [dict get $::leaf_of [$net getName]]
+  }
+  set found 0
+  set current $net
+  for {set level 0} {$level < 32} {incr level} {
+    set ports [lmap bterm [$current getBTerms] { $bterm getName }]
+    if {[llength $ports]} {
+      set found [expr {$ports eq "clk"}]
+      break
+    }
+    set source ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "" || ![regexp {^(BUF|CKINV|INV|HB)} [[$source getMaster] getName]]} {
+      break
+    }
+    set current [[$source findITerm A] getNet]
+  }
+  dict set ::leaf_of [$net getName] $found
+  return $found
+}
+set leaf_of {}
+set leaf_sinks {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [ungated_leaf $net]} {
+      lassign [$inst getLocation] x y
+      lappend leaf_sinks [list $x $y $net]
+    }
+  }
+}
+if {![llength $leaf_sinks]} {
+  error "spares: no register or clock gate on an ungated leaf of clk"
+}
+
+proc nearest_leaf {inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach sink $::leaf_sinks {
+    lassign $sink sx sy net
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  return [lindex $best 1]
+}
+
 global_route -start_incremental
 
 # the spares, each gate's inputs on its cluster's tie nets and its output open
 set added {}
 set intended {}
+set leaves {}
 foreach entry $clusters {
   lassign $entry name tx ty cells
   set tie_net(lo) [odb::dbNet_create $block spare_${name}_lo]
@@ -263,7 +320,17 @@ foreach entry $clusters {
     $inst setLocation $left $row_y
     $inst setPlacementStatus PLACED
     foreach {pin level} $pins {
-      [$inst findITerm $pin] connect $tie_net($level)
+      if {$level eq "leaf"} {
+        # clock nets are kept from repair, so the hold is lifted while the pin joins
+        set net [nearest_leaf $inst]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$inst findITerm $pin] connect $net
+        $net setDoNotTouch $kept
+        dict set leaves [$net getName] $net
+      } else {
+        [$inst findITerm $pin] connect $tie_net($level)
+      }
     }
     foreach level {lo hi} {
       if {$role eq $tie_role($level)} {
@@ -321,7 +388,13 @@ if {[llength $moved]} {
   error "spares: [llength $moved] spares were moved by legalization: [lrange $moved 0 9]"
 }
 
-# the tie nets, routed incrementally
+# the tie nets and the clock leaves that gained a spare flop, routed incrementally
+dict for {name net} $leaves {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 global_route -end_incremental
 set drc_report $::env(REPORTS_DIR)/6_0_spares_drc.rpt
 file delete $drc_report
@@ -405,6 +478,7 @@ foreach name $removed {
 puts $file "clusters [llength $clusters], spares [llength $added] ([llength $cluster] a cluster),\
   [format %.3f [expr {$area / double($dbu) / $dbu}]] um2 a cluster"
 puts $file "fillers removed [llength $removed], fillers added in the gaps [llength $refilled]"
+puts $file "clock leaves that gained a spare flop [dict size $leaves]"
 puts $file "router violations $route_faults, unrouted nets [llength $unrouted]"
 puts $file [format "setup WNS slow %.2f ps, hold WNS fast %.2f ps, slow %.2f ps" $setup_slow $hold_fast $hold_slow]
 puts $file "time [expr {[clock seconds] - $started}] s"
