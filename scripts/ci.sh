@@ -59,6 +59,8 @@ derivative_steps() {
   step iq64_scan_shift $own scripts/scan_shift.sh
   step iq64_scan_shift_faults $own bash tests/cases/scan_shift/run.sh
   step iq64_reset_sim $own scripts/reset_sim.sh
+  # release 2.1's configuration, read and checked against the lock and the design
+  step iq64_eco1_function signoff run signoff/torun_iq64_eco1.toml --only lock,design -j 4
 }
 
 # both groups side by side, each with its own log; a step that never reported fails

@@ -4,9 +4,13 @@
 set -u
 cd "$(dirname "$0")/../../.."
 out=${OUT:-build/iq64_checks/digests}
+# release 1.0 is the one damaged; every other release in the digest file stays as built
 release10=build/flow/results/asap7/torun_iq/eco/6_final.def
-release11=build/flow/results/asap7/torun_iq/eco1/6_final.def
-release20=build/iq64/flow/results/asap7/torun_iq64/eco/6_final.def
+others=$(awk '!/^#/ && NF == 3 && $1 != "1.0" {print $1 ":" $3}' runs/release_defs.sha256)
+if [ -z "$others" ]; then
+  echo "FAIL base: runs/release_defs.sha256 holds no release besides 1.0"
+  exit 1
+fi
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -17,12 +21,20 @@ if ! scripts/check_digests.sh > "$out/base.log" 2>&1; then
 fi
 echo "PASS base: $(grep -c '^PASS' "$out/base.log") DEFs match their digests"
 
+# a copy of each release but 1.0 in a case folder, as a link to the built DEF
+link_others() {
+  for entry in $others; do
+    path=${entry#*:}
+    mkdir -p "$1/$(dirname "$path")"
+    ln -s "$(realpath "$path")" "$1/$path"
+  done
+}
+
 # one byte of release 1.0's DEF changed, the others as built
 changed=$out/changed
-mkdir -p "$changed/$(dirname $release10)" "$changed/$(dirname $release11)" "$changed/$(dirname $release20)"
+mkdir -p "$changed/$(dirname $release10)"
 cp $release10 "$changed/$release10"
-ln -s "$(realpath $release11)" "$changed/$release11"
-ln -s "$(realpath $release20)" "$changed/$release20"
+link_others "$changed"
 python3 - "$changed/$release10" <<'PY' || { echo "FAIL changed: the changed copy was not made"; exit 1; }
 import sys
 with open(sys.argv[1], "r+b") as file:
@@ -37,16 +49,18 @@ PY
 
 # release 1.0's DEF missing
 missing=$out/missing
-mkdir -p "$missing/$(dirname $release11)" "$missing/$(dirname $release20)"
-ln -s "$(realpath $release11)" "$missing/$release11"
-ln -s "$(realpath $release20)" "$missing/$release20"
+mkdir -p "$missing"
+link_others "$missing"
 
 failed=0
 for name in changed missing; do
   scripts/check_digests.sh "$out/$name" > "$out/$name.log" 2>&1
   status=$?
-  if [ $status -eq 0 ] || ! grep -q "^FAIL release 1.0" "$out/$name.log" || ! grep -q "^PASS release 1.1" "$out/$name.log" \
-      || ! grep -q "^PASS release 2.0" "$out/$name.log"; then
+  others_passed=1
+  for entry in $others; do
+    grep -q "^PASS release ${entry%%:*}:" "$out/$name.log" || others_passed=0
+  done
+  if [ $status -eq 0 ] || ! grep -q "^FAIL release 1.0" "$out/$name.log" || [ $others_passed -eq 0 ]; then
     echo "FAIL $name: release 1.0 was not caught alone (exit $status)"
     cat "$out/$name.log"
     failed=1
