@@ -70,10 +70,11 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # placement view of the level's final layout: payload groups, sensor and halo, the logic's
 # registers by unit, and the pins
-PICTURE := $(FLOW_BUILD)/$(DESIGN)_layout.png
+PICTURE ?= $(FLOW_BUILD)/$(DESIGN)_layout.png
+PICTURE_RESULTS ?= $(FINAL_RESULTS)
 
-picture: $(FINAL_RESULTS)/6_final.def
-	PICTURE_DEF=$(FINAL_RESULTS)/6_final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
+picture: $(PICTURE_RESULTS)/6_final.def
+	PICTURE_DEF=$(PICTURE_RESULTS)/6_final.def PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  PICTURE_PNG=$(abspath $(PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads 4 -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
@@ -212,9 +213,12 @@ iq64-picture: iq64-source
 IQ64_SPARE_RESULTS := $(IQ64_BUILD)/flow/results/asap7/$(IQ64)/spare
 IQ64_SPARE_VIEWS := $(IQ64_BUILD)/views_spare
 
-.PHONY: iq64-spare-gds iq64-spare-views iq64-spare-check-views
+.PHONY: iq64-spare-gds iq64-spare-views iq64-spare-check-views iq64-spare-picture
 iq64-spare-gds: iq64-source
 	$(IQ64_MAKE) flow-spare-gds
+
+iq64-spare-picture: iq64-source
+	$(IQ64_MAKE) PICTURE_RESULTS=$(IQ64_SPARE_RESULTS) PICTURE=$(IQ64_BUILD)/flow/torun_iq64_spare_layout.png picture
 
 iq64-spare-views: iq64-source
 	$(IQ64_MAKE) VIEWS_INPUT=$(IQ64_SPARE_RESULTS) VIEWS_DIR=$(IQ64_SPARE_VIEWS) views
