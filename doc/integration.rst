@@ -1001,3 +1001,105 @@ Views
 The derivative's hand-off views, their read-back and the margins of its
 timing models against the port budgets are given in the record Hand-off
 views.
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 is ``torun_iq64`` as it goes to tape-out: release 2.0's layout
+with 80 clusters of spare cells in its free sites, so that a change found
+after the masks are made can be made in metal alone. It changes no function:
+its ports, RTL, testbench, constraints and bench list are release 2.0's, and
+every cell of release 2.0 stands where it stood. The spares are built by the
+flow's spare stage on a copy of release 2.0's final database (``make
+iq64-spare-gds``, flow variant ``spare``) and signed off with the
+configuration ``signoff/torun_iq64_eco1.toml`` (``torun_iq64_eco1``). The
+stage, its trials and the reasons for its settings are in the record Release
+2.1 spare cells.
+
+Cluster
+~~~~~~~
+
+Every cluster holds the same 14 LVT cells, 1.458 um2 in all
+(``flow/spare_cluster.tsv``):
+
+================ ======================= =======================================
+Cell             Master                  Inputs
+================ ======================= =======================================
+``flop``         ``SDFHx1_ASAP7_75t_L``  CLK, D, SE, SI tied low
+``tielo``        ``TIELOx1_ASAP7_75t_L`` drives the cluster's ``_lo`` net
+``tiehi``        ``TIEHIx1_ASAP7_75t_L`` drives the cluster's ``_hi`` net
+``aoi22``        ``AOI22x1_ASAP7_75t_L`` A1, A2, B1, B2 tied high
+``ao22``         ``AO22x1_ASAP7_75t_L``  A1, A2, B1, B2 tied low
+``xor2``         ``XOR2x2_ASAP7_75t_L``  A, B tied low
+``nand2``        ``NAND2x1_ASAP7_75t_L`` A, B tied high
+``nor2``         ``NOR2x1_ASAP7_75t_L``  A, B tied high
+``and2``         ``AND2x2_ASAP7_75t_L``  A, B tied low
+``or2``          ``OR2x2_ASAP7_75t_L``   A, B tied low
+``buf``          ``BUFx2_ASAP7_75t_L``   A tied low
+``inv_b``        ``INVx2_ASAP7_75t_L``   A tied high
+``inv_a``        ``INVx1_ASAP7_75t_L``   A tied high
+``inv_mux``      ``INVx1_ASAP7_75t_L``   A tied high; the select inverter of a
+                                         multiplexer made with ``ao22``
+================ ======================= =======================================
+
+Tie convention: each gate's inputs are tied to its own cluster's tie-low or
+tie-high net so that its output rests at 0, and every output is left
+unconnected. The flop's clock pin is tied low, so that it is no sink of any
+clock tree, and its scan pins are tied low, so that no chain passes it and
+the twelve chains keep release 2.0's lengths and polarities. Its QN output is
+unconnected and its state unknown.
+
+Names and queries
+~~~~~~~~~~~~~~~~~
+
+A spare is named ``spare_cCC_rRR_ROLE``, CC and RR being its cluster's column
+and row on the grid, and ROLE the cell's name in the table above; the tie
+nets are ``spare_cCC_rRR_lo`` and ``spare_cCC_rRR_hi``. ``get_cells
+spare_*`` finds all 1,120 spares, ``get_cells spare_c04_r03_*`` one cluster,
+and ``get_cells spare_*_flop`` the 80 spare flops. The project's scan and
+clock checks leave out cells named ``spare_`` and say so in their output.
+
+Placement
+~~~~~~~~~
+
+The grid splits the core into 10 columns and 8 rows (19.985 x 15.424 um), a
+point in the middle of each part. A cluster stands on the free sites nearest
+its point, which only filler or decap cells held in release 2.0; no spare
+stands in a macro's halo, a channel between payload macros, the sensor's halo
+or a placement blockage. The lowest row's points over the payload groups put
+their clusters on the first rows north of the groups, east of the last group
+and in the centre gap where the load pins leave. The spare distance check
+(``scripts/check_spares.py``) measures the distance in x plus y from every
+standard cell of the logic to the centre of the nearest complete cluster; on
+the final layout the worst is 18.52 um (limit 25 um), at the north edge above
+column 1, and the spares take 0.98% of the standard-cell area.
+
+.. include:: spare_clusters.rst
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change that uses the spares may rewire M1 to M7 and the vias between them.
+M8 and M9, which carry only the power grid, and the vias from M7 up stay as
+they are, as do all base layers, so a change keeps every cell where it
+stands: it disconnects a spare's inputs from its tie nets, wires them and its
+output to the logic by metal, and leaves unused spares tied.
+
+A spare flop taken into use takes its clock from the nearest ungated leaf of
+its own domain: a leaf of ``clk``, or a leaf of ``ring_clk`` for a register
+of the ring node (design review finding 34). It is stitched by metal into a
+scan chain of that domain, with the cluster's spare inverter after its QN so
+that the chain stays non-inverting, as release 1.1 did with CONTROL; the
+chain's length in these notes then grows by one. Its scan enable joins the
+nearest ``scan_en`` branch of its chain.
+
+Timing of the spares
+~~~~~~~~~~~~~~~~~~~~
+
+The spare flops' clock pins are tied, and the sign-off command's timing group
+passes on the layout with release 2.0's constraints unchanged and no
+constraint file of release 2.1's own: ``constrained``, ``exceptions`` and
+``clocks`` pass (design review finding 32). A plain ``check_setup`` of OpenSTA
+lists the 80 spare clock pins as unclocked register pins; a later change
+that reads its own timing that way should expect them. The clock tree is
+release 2.0's, and the frozen comparison keeps it.
