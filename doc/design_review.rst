@@ -5,7 +5,8 @@ The plan was reviewed before design work, on the requirements and the plan
 alone, by working concrete cases through it. A second reading of the plan
 added the cases of the second table. The release 1.1 change was reviewed in
 the same way before its ECO was made, and so was the plan of the 64-entry
-derivative ``torun_iq64``. Their findings form the last two tables.
+derivative ``torun_iq64`` and the plan of release 2.1's spare cells. Their
+findings form the last three tables.
 Each finding below that held is fixed in the plan or the interface
 specification and is covered by a testbench run or a layout run. Results name
 the run and the commit that gave them.
@@ -532,3 +533,92 @@ in the plan. Checks named without a configuration are those of
        DEF (``tests/cases/digests``), and passed in ``make signoff`` of
        3de5b92 and of 3c9036b, and of 8c239b2 with the derivative's final DEF
        added as release 2.0's digest
+
+Findings on release 2.1's spare cells
+-------------------------------------
+
+The plan of release 2.1 was reviewed in the same way before its spare stage
+was written. Two serious and three minor findings held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 32
+     - About 80 spare scan flops with the clock, data, scan-in and
+       scan-enable pins tied give unclocked register pins and unconstrained
+       endpoints in both modes at every corner, so the ``constrained`` check
+       fails, while the plan allowed only tied inputs and open outputs and
+       kept release 2.0's constraints unchanged.
+     - serious
+     - The spare flops' timing is settled on the first trial layout with the
+       command's timing group, before the cluster's contents are fixed: by a
+       constraint file of release 2.1's own whose exceptions find only the
+       spare flops, or else by clocking them from the nearest ungated leaf,
+       with the clock tree left out of the frozen comparison. The project's
+       scan and clock checks leave out ``spare_`` cells and say so.
+     - the ``constrained`` and ``exceptions`` checks of ``torun_iq64_eco1``
+     - pass: on the trial layout the timing group passed with the spare flops'
+       clocks tied and release 2.0's constraints unchanged (constrained 19
+       of 19, exceptions 3 of 3, clocks 16 of 16), so no constraint file and
+       no fallback was needed; the same in ``make signoff`` of 28c4001
+       (``SIGNOFF PASS torun_iq64_eco1: 29 passed``). The scan and clock
+       checks print the spares left out. A plain OpenSTA ``check_setup``
+       still lists the 80 clock pins as unclocked (record Release 2.1 spare
+       cells)
+   * - 33
+     - Tying about 2,000 spare inputs in the entry array, whose M2 and M3
+       tracks carry the broadcast wiring, makes the router move neighbouring
+       wires, so a goal of no release 2.0 net routed again fails, and locking
+       the old wires leaves tie pins open or shorted.
+     - serious
+     - The count of nets routed again is recorded and bounded from a trial
+       run; placement stays frozen, and timing, DRC and LVS are judged again.
+     - the ``frozen`` and ``goals`` checks
+     - pass: the trial routed 437 nets again and the goal bounds it at 480;
+       in ``make signoff`` of 28c4001 ``frozen`` passed 9 of 9 and the
+       goals 9 of 9 (437 nets, 0 cells moved, 1,120 added), with DRC
+       (outside the stock rules), LVS and routing passing and timing
+       within the comparison's bounds
+   * - 34
+     - The plan's later-use rule took every spare flop's clock from a ``clk``
+       leaf, which for a change in the ring node puts a ring-domain register
+       on ``clk`` with no synchronizer, and stitching it into the ring chain
+       would mix clocks.
+     - minor
+     - A spare flop taken into use takes its clock from the nearest ungated
+       leaf of its own domain and is stitched into a chain of that domain.
+     - the integration notes' spare chapter, and the ``crossings`` check of
+       the later change
+     - written: the integration notes' chapter Release 2.1: spare cells,
+       section Metal-only changes. The crossings check of a later change is
+       not run here
+   * - 35
+     - The grid's lowest row lies in the 16.8 um macro band, where halos and
+       channels bar spares, so a cell in a group's centre channel is up to
+       about 32 um from the nearest cluster.
+     - minor
+     - Clusters also stand along each macro group's north edge, east of the
+       last group's halo and in the load pins' gap, and the distance check
+       sets the count.
+     - the spare distance check on the final layout, seen to fail once on a
+       cell placed beyond 25 um
+     - pass: worst distance 18.52 um with 80 complete clusters on the final
+       layout (make signoff of 28c4001); the check fails on a cell moved
+       30 um off, on four clusters removed, on an incomplete cluster, a tie
+       left open and a spare in a halo (``tests/cases/spares``)
+   * - 36
+     - Fourteen ASAP7 cells of the listed kinds with a scan flop come to about
+       1.0 to 1.5 um2 a cluster, 0.7% to 1.1% of the cells' area for 80
+       clusters, not 1.5%.
+     - minor
+     - The share is computed from the cluster's cell list, about 1%.
+     - the spare distance check's share figure
+     - pass: 1.458 um2 a cluster from the cell list, 0.98% of 11,845.1 um2
+       of standard cells (make signoff of 28c4001)

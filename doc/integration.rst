@@ -34,21 +34,22 @@ command's frozen comparison of the two layouts found them equal, apart from
 the CONTROL flop as a new sink of the ``clk`` tree (make signoff, bc1944d).
 Figures below are those of release 1.1 where a run of bc1944d is named, and
 those of release 1.0 (e17d88d) elsewhere, where the ECO changed nothing.
-The last column gives the derivative ``torun_iq64`` of release 2.0 (section
-Derivative torun_iq64).
+The last two columns give the derivative ``torun_iq64`` of release 2.0
+(section Derivative torun_iq64) and release 2.1, the same layout with spare
+cells (section Release 2.1: spare cells).
 
-========================== ============================ ============================ =========================
-Item                       Release 1.0 (e17d88d)        Release 1.1 (bc1944d)        ``torun_iq64`` (4066251)
-========================== ============================ ============================ =========================
-entries                    48                           48                           64
-ring access to 0x07        refused, not acknowledged    CONTROL, read and write      CONTROL, read and write
-cells placed               67,940                       67,982 (42 added, none       93,614
-                                                        moved, resized or removed)
-scan chain 3               682 flops                    683 flops, non-inverting     659 flops, non-inverting
-setup at SS, hold at FF    +17.4 ps, +12.7 ps           +18.4 ps, +12.7 ps           +5.8 ps, +12.3 ps
-static drop at the macros  1.15% VDD, 1.82% VSS         1.15% VDD, 1.82% VSS         1.13% VDD, 1.81% VSS
-power, sustained workload  59.0 mW                      59.0 mW                      64.3 mW
-========================== ============================ ============================ =========================
+========================== ============================ ============================ ========================= ==========================
+Item                       Release 1.0 (e17d88d)        Release 1.1 (bc1944d)        ``torun_iq64`` (4066251)  Release 2.1 (28c4001)
+========================== ============================ ============================ ========================= ==========================
+entries                    48                           48                           64                        64
+ring access to 0x07        refused, not acknowledged    CONTROL, read and write      CONTROL, read and write   CONTROL, read and write
+cells placed               67,940                       67,982 (42 added, none       93,614                    94,734 (1,120 spares
+                                                        moved, resized or removed)                             added, none moved)
+scan chain 3               682 flops                    683 flops, non-inverting     659 flops, non-inverting  659 flops, non-inverting
+setup at SS, hold at FF    +17.4 ps, +12.7 ps           +18.4 ps, +12.7 ps           +5.8 ps, +12.3 ps         +4.7 ps, +12.3 ps
+static drop at the macros  1.15% VDD, 1.82% VSS         1.15% VDD, 1.82% VSS         1.13% VDD, 1.81% VSS      1.13% VDD, 1.81% VSS
+power, sustained workload  59.0 mW                      59.0 mW                      64.3 mW                   64.3 mW
+========================== ============================ ============================ ========================= ==========================
 
 The 42 cells stand in free sites beside the logic that they join, and 44
 fillers were taken out where they stand. The CONTROL flop
@@ -1092,6 +1093,40 @@ scan chain of that domain, with the cluster's spare inverter after its QN so
 that the chain stays non-inverting, as release 1.1 did with CONTROL; the
 chain's length in these notes then grows by one. Its scan enable joins the
 nearest ``scan_en`` branch of its chain.
+
+Figures against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make signoff`` of 28c4001, both layouts signed off in the same run
+(record Whole sign-off, section Release 2.1):
+
+=========================== =================== ===================
+Item                        Release 2.0         Release 2.1
+=========================== =================== ===================
+setup at SS, TT, FF (func)  +5.8, +101.2,       +4.7, +101.5,
+                            +144.5 ps           +145.4 ps
+hold at SS, TT, FF (func)   +25.4, +19.0,       +25.4, +19.0,
+                            +12.3 ps            +12.3 ps
+shift mode                  setup +234.7 ps at  the same
+                            SS, hold as func
+worst slew                  249.6 ps            250.0 ps, same pin
+static drop, macros         1.135% VDD, 1.81%   the same
+                            VSS
+static drop, cells          0.71% VDD, 1.10%    the same
+                            VSS
+static drop, sensor pins    0.91% VDD, 0.82%    the same
+                            VSS
+power, leakage apart        61.89 mW            61.89 mW
+leakage at TT               2.4316 mW           2.4326 mW
+clock latency, skew at SS   221.7 ps, 23.5 ps   the same
+=========================== =================== ===================
+
+Setup at SS is 1.1 ps lower because the port budgets' reference register,
+the one nearest the mean clock arrival, changed when the mean moved by 0.006
+ps; the worst path and its data and capture clock are those of release 2.0.
+A level above built on release 2.0's views takes release 2.1's netlist, SPEF,
+GDS and timing models; pins, outline, clock insertion and chains are
+unchanged.
 
 Timing of the spares
 ~~~~~~~~~~~~~~~~~~~~

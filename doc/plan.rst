@@ -608,3 +608,70 @@ gates, 5% derates and 35 ps of uncertainty, is +4.1 ps, within the 5% of the
 period that the plan asks before routing. Its outline is frozen at 204.174 x
 127.710 um (26,075.0 um2). Later RTL changes of the derivative need a reason
 from a report, a review or a failing test.
+
+Release 2.1: spare cells in torun_iq64
+--------------------------------------
+
+Release 2.1 is ``torun_iq64`` as it goes to tape-out. Release 2.0's layout
+has no spare cells, so a change found after its masks are made would need new
+base layers. Release 2.1 adds clusters of spare cells in release 2.0's free
+sites and signs the layout off again, so that a later change can be made in
+metal alone. It changes no function: its ports, RTL, testbench, constraints
+and bench list are release 2.0's, and no cell of release 2.0 moves. A later
+metal-only change is not part of it.
+
+============================ ===================================================
+Item                         Choice
+============================ ===================================================
+start                        release 2.0's final database, whose DEF has
+                             release 2.0's digest, copied into a flow variant
+                             of its own (``spare``), so that release 2.0 stays
+                             as it is
+cluster                      14 LVT cells: a scan flop of the kind of the
+                             design's registers, tie-low and tie-high cells,
+                             AOI22, AO22 with an inverter as a multiplexer,
+                             XOR2, NAND2, NOR2, AND2, OR2, a buffer and two more
+                             inverters; LVT keeps a path through them fast and
+                             the SLVT share from growing
+ties                         every input on the cluster's own tie nets, so
+                             that each output rests at 0; every output open;
+                             the flop's clock and scan pins tied low, so that it
+                             is no sink of a tree and the chains keep release
+                             2.0's lengths and polarities
+grid                         about 20 x 15 um over the core; points over the
+                             payload macros move to the nearest free rows,
+                             north of the groups, east of the last one and in
+                             the centre gap; every logic cell within 25 um (x
+                             plus y) of a complete cluster, which a project
+                             script measures on the final layout
+sites                        only where filler or decap cells stood; no spare
+                             in a macro's halo, a channel, the sensor's halo or
+                             a placement blockage; every release 2.0 cell fixed
+                             while the spares are legalized; filler again in the
+                             rest of the gaps
+routing                      the tie nets incrementally; the router may move
+                             neighbouring wires, so the count of nets routed
+                             again is recorded and bounded from a trial
+sign-off                     ``signoff/torun_iq64_eco1.toml`` with the locked
+                             limits of ``torun_iq64``, release 2.0's synthesized
+                             netlist as reference, a frozen comparison with
+                             release 2.0's layout and goals of its own
+timing of the spare flops    settled on the first trial layout with the
+                             command's timing group (design review finding 32);
+                             if the timer could not be satisfied by a
+                             constraint file of release 2.1's own, the flops
+                             would be clocked from the nearest ungated leaf
+                             and the clock tree would leave the frozen
+                             comparison
+later use of a spare flop    clock from the nearest ungated leaf of its own
+                             domain (``clk``, or ``ring_clk`` in the ring node),
+                             stitched by metal into a chain of that domain,
+                             kept non-inverting
+metal-only layers            M1 to M7 and their vias; M8 and M9 stay
+============================ ===================================================
+
+The spare share of the standard-cell area follows from the cluster's cell
+list: 1.458 um2 a cluster, about 1% for about 80 clusters. Timing, drop and
+power are judged again on the new layout and compared with release 2.0's,
+which they must match within noise, since the spares add leakage and tie nets
+only.

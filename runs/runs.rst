@@ -431,3 +431,87 @@ tree on. Areas are the core area.
      - 0 router violations; deck clean but for stock rules
      - 24,660
      - record Whole sign-off, section Release 2.0 (SIGNOFF PASS torun_iq64: 29 passed)
+   * - release 2.1 spare stage, trial layout (80 clusters of 14)
+     - work tree before 59ed677; the committed stage rebuilds the same DEF
+       (sha256 383b14bc)
+     - spare stage on release 2.0's final database, to GDS
+     - flow +3.62
+     - 0
+     - +12.60 (FF, flow)
+     - not routed globally (incremental)
+     - 0 router violations
+     - 24,660
+     - record Release 2.1 spare cells, section Trial layout
+   * - trial 1 of the sign-off command on the trial layout: timing group,
+       structure, frozen, size, placement
+     - the trial layout, configuration as of c262307 without the frozen
+       exception
+     - timing group of ``torun_iq64_eco1``
+     - sign-off +4.70
+     - 0
+     - +12.34 (FF, sign-off)
+     - as above
+     - 0 router violations
+     - 24,660
+     - record Release 2.1 spare cells (timing group passes with the spare
+       flops' clocks tied, settling finding 32; frozen fails without an
+       exception for the spares)
+   * - trials 2, 5 and 6 on the trial layout: equiv, crossings, rtl; allow
+       entries; lock, design, frozen, placement, grid, macros, routing,
+       gatesim, power, ir, drc, lvs
+     - the trial layout; c262307 for trial 6
+     - groups of ``torun_iq64_eco1``
+     - not timed
+     - not timed
+     - not timed
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 24,660
+     - record Release 2.1 spare cells (all pass but trial 5, whose allow
+       entries match no finding)
+   * - fallback of finding 32: spare flops clocked from the nearest ungated
+       leaf (flow variant ``spare_leaf4``)
+     - 9200ad1 with ``CLK=leaf`` in a copy of the cell list
+     - spare stage to GDS
+     - flow +2.40
+     - 0
+     - +11.98 (FF, flow)
+     - as above
+     - 0 router violations
+     - 24,660
+     - record Release 2.1 spare cells (not used)
+   * - CI of release 2.1's code, ``make ci`` in a clean clone with an empty
+       HOME
+     - 970c924
+     - 27 steps, both levels to placement
+     - placed estimates
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - 27 passed in 1,136 s, beside a sign-off run of 12 groups
+   * - ``make signoff`` from a clean checkout, all four configurations
+     - 28c4001
+     - the four layouts to GDS, digests, sign-off of all four, own checks,
+       views of releases 1.1, 2.0 and 2.1, release 2.1 against 2.0
+     - sign-off +17.4 (1.0), +18.4 (1.1), +5.8 (2.0), +4.7 (2.1)
+     - 0, 0, 0, 0
+     - +12.7, +12.7, +12.3, +12.3 (FF, sign-off)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 19,285 and 24,660
+     - record Whole sign-off, section Release 2.1 (SIGNOFF PASS for all
+       four, final DEFs equal to the digests, 10,528 s)
+   * - release run of ``torun_iq64_eco1``, ``signoff run
+       signoff/torun_iq64_eco1.toml --release``
+     - 28c4001
+     - whole sign-off with the release bars
+     - sign-off +4.7
+     - 0
+     - +12.3 (FF, sign-off)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 24,660
+     - record Whole sign-off, section Release 2.1 (SIGNOFF PASS
+       torun_iq64_eco1: 30 passed, 3,862 s)

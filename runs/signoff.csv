@@ -33,6 +33,23 @@ torun_iq64,setup_slack_ns,0.00584
 torun_iq64,synth_cells,73356
 torun_iq64,timed_endpoints,32672
 torun_iq64,wire_length_um,999732
+torun_iq64_eco1,bench_dependent_issue_gap_cycles,1
+torun_iq64_eco1,bench_dispatch_to_issue_cycles,4
+torun_iq64_eco1,bench_issue_per_cycle,4
+torun_iq64_eco1,bench_throttle_latency_cycles,3
+torun_iq64_eco1,cell_area_um2,11845.1
+torun_iq64_eco1,core_area_um2,24660
+torun_iq64_eco1,die_area_um2,26075.1
+torun_iq64_eco1,excepted_endpoints,1220
+torun_iq64_eco1,exceptions,18
+torun_iq64_eco1,hold_slack_ns,0.012341
+torun_iq64_eco1,max_delays_ns,1.176
+torun_iq64_eco1,period_ns,1.176
+torun_iq64_eco1,power_mw,64.326
+torun_iq64_eco1,setup_slack_ns,0.004698
+torun_iq64_eco1,synth_cells,73356
+torun_iq64_eco1,timed_endpoints,32672
+torun_iq64_eco1,wire_length_um,1.00046e+06
 torun_iq_eco1,bench_dependent_issue_gap_cycles,1
 torun_iq_eco1,bench_dispatch_to_issue_cycles,4
 torun_iq_eco1,bench_issue_per_cycle,4

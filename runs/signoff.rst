@@ -487,3 +487,106 @@ first release run, started beside the three recorded runs, was stopped when
 the machine ran out of memory and the kernel killed a process of 7.3 GB. The
 recorded runs went on and passed, and the release run was started again once
 release 1.1's run had ended.
+
+Release 2.1
+-----------
+
+``make signoff`` from a clean checkout of 28c4001, with the locked files
+beside it and an empty HOME, rebuilt releases 1.0, 1.1, 2.0 and 2.1, ran the
+sign-off command on all four configurations with ``--record``, the project's
+own checks on all four layouts, and the views of releases 1.1, 2.0 and 2.1.
+Release 2.1's run started once release 2.0's had ended, so that no more than
+two sign-off runs shared the machine. It passed all 26 steps in 10,528 s, the
+derivative's eighteen counted as one, and release 2.1's thirteen as one of
+those eighteen:
+
+.. code-block:: text
+
+   PASS layout (361 s)
+   PASS layout_eco1 (110 s)
+   SIGNOFF PASS torun_iq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS torun_iq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   DONE derivative, exit 0 (5381 s more)
+     PASS layout (608 s)
+     PASS spare_layout (76 s)
+     PASS signoff (4647 s)
+     SIGNOFF PASS torun_iq64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     DONE release 2.1, exit 0 (4428 s more)
+       PASS signoff (4495 s)
+       SIGNOFF PASS torun_iq64_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+       PASS spares (12 s)
+       PASS spares_faults (98 s)
+       13 passed, 0 failed
+     PASS compare (12 s)
+     PASS compare_faults (25 s)
+     18 passed, 0 failed
+   PASS release 1.0: build/flow/results/asap7/torun_iq/eco/6_final.def is 58a51c05...
+   PASS release 1.1: build/flow/results/asap7/torun_iq/eco1/6_final.def is c77b4aa7...
+   PASS release 2.0: build/iq64/flow/results/asap7/torun_iq64/eco/6_final.def is 4d988c34...
+   PASS release 2.1: build/iq64/flow/results/asap7/torun_iq64/spare/6_final.def is 383b14bc...
+   26 passed, 0 failed
+
+All four final DEFs equal the digests in ``runs/release_defs.sha256``;
+release 2.1's is the trial layout's (record Release 2.1 spare cells).
+Release 2.1's frozen comparison kept ports, pins, pin order, outline,
+placement, clock tree, logic and netlist (9 of 9 items), noting that its
+exception allowed 80 changes under clock tree and logic and 1,120 under
+netlist, the spare cells; its goals passed with 1,120 cells added, none moved,
+removed or resized, and 437 nets routed again (at most 480).
+
+Release 2.1 against release 2.0, both from this run (``make signoff``'s
+``compare`` step, ``scripts/compare_releases.py``):
+
+.. code-block:: text
+
+   figure                                  2.0        2.1    change  bound
+   setup func SS (ps)                     5.84       4.70     -1.14  3 ps
+   hold func SS (ps)                     25.36      25.36     +0.00  3 ps
+   setup func TT (ps)                   101.23     101.48     +0.25  3 ps
+   hold func TT (ps)                     19.00      19.00     +0.00  3 ps
+   setup func FF (ps)                   144.52     145.35     +0.83  3 ps
+   hold func FF (ps)                     12.34      12.34     +0.00  3 ps
+   setup shift SS (ps)                  234.72     234.72     +0.00  3 ps
+   hold shift SS (ps)                    25.36      25.36     +0.00  3 ps
+   setup shift TT (ps)                  531.36     531.36     +0.00  3 ps
+   hold shift TT (ps)                    19.00      19.00     +0.00  3 ps
+   setup shift FF (ps)                  691.07     691.07     +0.00  3 ps
+   hold shift FF (ps)                    12.34      12.34     +0.00  3 ps
+   worst slew (ps)                      249.60     250.00     +0.40  5 ps
+   power without leakage (mW)            61.89      61.89     +0.00  0.5%
+   leakage (mW)                           2.43       2.43     +0.00  0 to +5%
+   macro power (mW)                      40.63      40.63     +0.00  shown
+   power (mW)                            64.32      64.33     +0.00  shown
+   drop VDD macros (%)                    1.13       1.13     +0.00  0.05 points
+   drop VDD cells (%)                     0.71       0.71     +0.00  0.05 points
+   drop VDD sensor pins (%)               0.91       0.91     +0.00  0.05 points
+   drop VSS macros (%)                    1.81       1.81     +0.00  0.05 points
+   drop VSS cells (%)                     1.10       1.10     +0.00  0.05 points
+   drop VSS sensor pins (%)               0.82       0.82     +0.00  0.05 points
+   PASS compare: every figure of 2.1 within its bound of 2.0
+
+Power was 64.3228 and 64.3260 mW, leakage 2.4316 and 2.4326 mW (+0.04%),
+so the spares add 1.0 uW of leakage at TT and the rest moves by 2.2 uW. The
+worst slew stays at the same scan enable pin of a clock gate in the entry
+array; the electrical report prints four digits, so part of its 0.4 ps is
+rounding. The one move of over 1 ps is setup at SS, from +5.84 to +4.70 ps,
+as in the trial layout. Its path is release 2.0's worst, ``load_wake_tag[12]``
+to ``u_entry_array.high_match[171]``, and its data path and capture clock are
+the same to 0.1 ps in both reports. The difference is where the path starts:
+the port budgets count from the register nearest the mean clock arrival
+(``-reference_pin``), the mean moved by 0.006 ps (221.693 to 221.699 ps at
+SS; no clock net is among the spares' connections, so the move can only come
+from the extraction of wires that the router routed again), and the register
+nearest it changed from
+``u_entry_array.g_entry[47].row_q[0]`` (late arrival 239.6 ps) to
+``u_dispatch.candidate_valid[3]`` (240.8 ps), so every input path starts 1.2
+ps later. Hold, the shift mode, static drop and the clock skew are unchanged
+to the printed digits (clock skew 23.53 ps, port skew 12.64 ps in both).
+
+The release run ``signoff run signoff/torun_iq64_eco1.toml --release -j 8``
+ran in the same checkout into a folder of its own, started when release
+2.1's recorded run had ended and while its own checks and the rest of ``make
+signoff`` ran: ``SIGNOFF PASS torun_iq64_eco1: 30 passed; not applicable:
+antenna, rebuilt, levels, faults`` after 3,862 s (64.4 min). Its ``record``
+check passed 19 of 19 items against the figures that the recorded run had
+just written, and ``frozen`` 9 of 9.
