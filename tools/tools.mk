@@ -419,3 +419,39 @@ $(SPARE_RESULTS)/6_final.gds: $(MANIFESTS)/$(SPARE_VARIANT)/gds.sha256
 flow-spare: $(SPARE_RESULTS)/6_final.def $(SPARE_RESULTS)/6_final.sdc
 
 flow-spare-gds: $(SPARE_RESULTS)/6_final.gds
+
+# release 2.2: THROTTLE_FORCE wired from release 2.1's spares on a copy of its final database, in a
+# flow variant of its own, so that release 2.1 stays as it is. The stage writes the fill stage of
+# its variant, whose final report and GDS merge are the flow's.
+ECO2_VARIANT := eco2
+ECO2_RESULTS := $(FLOW_BUILD)/results/asap7/$(DESIGN)/$(ECO2_VARIANT)
+ECO2_LOGS := $(FLOW_BUILD)/logs/asap7/$(DESIGN)/$(ECO2_VARIANT)
+ECO2_SCRIPT ?= flow/eco2.tcl
+ECO2_RUN = FLOW_VARIANT=$(ECO2_VARIANT) ECO2_INPUT_ODB=$(abspath $(SPARE_RESULTS)/6_final.odb) \
+	RUN_SCRIPT=$(abspath $(ECO2_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco2
+
+$(MANIFESTS)/$(ECO2_VARIANT)/eco2.sha256: $(SPARE_RESULTS)/6_final.odb $(ECO2_SCRIPT) $(FLOW_FILES) $(FUNC_SDC) FORCE
+	$(call manifest,$(FLOW_SETTINGS) $(ECO2_RUN))
+
+$(addprefix $(ECO2_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc used_spares.txt) &: \
+  $(MANIFESTS)/$(ECO2_VARIANT)/eco2.sha256
+	$(ORFS) $(ECO2_RUN) run > /dev/null || { tail -30 $(ECO2_LOGS)/6_0_eco2.log; exit 1; }
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
+
+$(MANIFESTS)/$(ECO2_VARIANT)/final.sha256: $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.sdc \
+  $(FINAL_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS) FLOW_VARIANT=$(ECO2_VARIANT))
+
+$(call final_results,$(ECO2_RESULTS)) &: $(MANIFESTS)/$(ECO2_VARIANT)/final.sha256
+	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report
+
+$(MANIFESTS)/$(ECO2_VARIANT)/gds.sha256: $(ECO2_RESULTS)/6_final.def $(FLOW_FILES) FORCE
+	$(call manifest,$(FLOW_SETTINGS) FLOW_VARIANT=$(ECO2_VARIANT))
+
+$(ECO2_RESULTS)/6_final.gds: $(MANIFESTS)/$(ECO2_VARIANT)/gds.sha256
+	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-gds
+
+.PHONY: flow-eco2 flow-eco2-gds
+flow-eco2: $(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.sdc
+
+flow-eco2-gds: $(ECO2_RESULTS)/6_final.gds
