@@ -241,3 +241,54 @@ iq64-mutants: iq64-source
 .PHONY: iq64-signoff
 iq64-signoff:
 	scripts/signoff_iq64.sh
+
+# release 2.2: the derivative's source with the patches of eco/torun_iq64_eco2/ applied to a copy,
+# and that copy synthesized with the derivative's script and settings as the reference netlist of
+# the metal-only change. No layout is built from it. Files of the copy keep their dates unless
+# their content changes.
+ECO2_BUILD := $(BUILD)/iq64_eco2
+ECO2_SOURCE := $(ECO2_BUILD)/source
+ECO2_PATCHES := $(sort $(wildcard eco/torun_iq64_eco2/*.patch))
+ECO2_RTL_FILES := $(subst $(IQ64_SOURCE)/,$(ECO2_SOURCE)/,$(IQ64_RTL_FILES))
+
+$(ECO2_BUILD)/source.sha256: $(IQ64_SOURCE).log $(ECO2_PATCHES) FORCE
+	$(call manifest)
+
+$(ECO2_SOURCE).log: $(ECO2_BUILD)/source.sha256
+	rm -rf $(ECO2_BUILD)/source.new $@.new
+	mkdir -p $(ECO2_BUILD)/source.new $(ECO2_SOURCE)
+	touch $@.new
+	cp -r $(IQ64_SOURCE)/rtl $(IQ64_SOURCE)/tb $(IQ64_SOURCE)/constraints $(ECO2_BUILD)/source.new/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_BUILD)/source.new < $$patch >> $@.new \
+	    || { cat $@.new; exit 1; }; \
+	done
+	rsync -rc --delete $(ECO2_BUILD)/source.new/ $(ECO2_SOURCE)/
+	rm -rf $(ECO2_BUILD)/source.new
+	mv $@.new $@
+
+.PHONY: iq64-eco2-source iq64-eco2-synth
+iq64-eco2-source: iq64-source
+	$(MAKE) --no-print-directory $(ECO2_SOURCE).log
+
+iq64-eco2-synth: iq64-eco2-source
+	$(IQ64_MAKE) synth SYNTH_DIR=$(ECO2_BUILD)/synth RTL_FILES="$(ECO2_RTL_FILES)"
+
+# release 2.2 to GDS, with its reference netlist, and its views in build/iq64/views_eco2
+IQ64_ECO2_RESULTS := $(IQ64_BUILD)/flow/results/asap7/$(IQ64)/eco2
+IQ64_ECO2_VIEWS := $(IQ64_BUILD)/views_eco2
+
+.PHONY: iq64-eco2-gds iq64-eco2-layout iq64-eco2-views iq64-eco2-check-views iq64-eco2-picture
+iq64-eco2-gds: iq64-eco2-synth iq64-eco2-layout
+
+iq64-eco2-layout: iq64-source
+	$(IQ64_MAKE) flow-eco2-gds
+
+iq64-eco2-picture: iq64-source
+	$(IQ64_MAKE) PICTURE_RESULTS=$(IQ64_ECO2_RESULTS) PICTURE=$(IQ64_BUILD)/flow/torun_iq64_eco2_layout.png picture
+
+iq64-eco2-views: iq64-source
+	$(IQ64_MAKE) VIEWS_INPUT=$(IQ64_ECO2_RESULTS) VIEWS_DIR=$(IQ64_ECO2_VIEWS) views
+
+iq64-eco2-check-views: iq64-source
+	$(IQ64_MAKE) VIEWS_INPUT=$(IQ64_ECO2_RESULTS) VIEWS_DIR=$(IQ64_ECO2_VIEWS) check-views
