@@ -76,12 +76,20 @@ lappend labels [list 0.0 -11.0 "age matrix, select" "left center" #9acd32]
 lappend labels [list [expr {$die_width / 2.0}] -11.0 "entry array" center #d09050]
 lappend labels [list $die_width -11.0 "dispatch, credit, quota, ring" "right center" #9090ff]
 
-# release 2.1's spare clusters, each a red cross at the middle of its cells, with a key entry
+# release 2.1's spare clusters, each a red cross at the middle of its cells, or a yellow x once a
+# change uses one of its cells, with a key entry
 set spares {}
+set used {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(c\d+_r\d+)_} [$inst getName]  -> cluster]} {
     set box [$inst getBBox]
     dict lappend spares $cluster [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_* [$net getName]]} {
+        dict set used $cluster 1
+      }
+    }
   }
 }
 dict for {cluster points} $spares {
@@ -89,10 +97,18 @@ dict for {cluster points} $spares {
   set ys [lmap {x y} $points { set y }]
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $dbu}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $dbu}]
-  lappend labels [list $x $y "+" center #ff2020]
+  if {[dict exists $used $cluster]} {
+    lappend labels [list $x $y "x" center #ffff00]
+  } else {
+    lappend labels [list $x $y "+" center #ff2020]
+  }
 }
 if {[dict size $spares]} {
-  lappend labels [list [expr {$die_width / 2.0}] -15.0 "+ spare cluster ([dict size $spares])" center #ff2020]
+  set key "+ spare cluster ([dict size $spares])"
+  if {[dict size $used]} {
+    set key "$key, x with spares in use ([dict size $used])"
+  }
+  lappend labels [list [expr {$die_width / 2.0}] -15.0 $key center #ff2020]
   lset area 1 -17.5
 }
 
