@@ -815,29 +815,41 @@ The derivative has twelve scan chains, eleven on ``clk`` and one on
 so a core's shift time is no longer than with release 1.1. The core flops are
 shared out between the eleven chains in nearly equal numbers, and a chain of
 odd length ends in an inverter before its ``scan_out``, so that every chain is
-non-inverting end to end.
+non-inverting end to end. Release 2.1 adds no flop to a chain. Release 2.2
+adds the THROTTLE_FORCE flop to chain 4 and leaves the other chains as they
+were, so a tester program must use the lengths of the release that it tests.
 
-======= ============ ===== ============= =====================================
-Chain   Clock        Flops Polarity      Ports
-======= ============ ===== ============= =====================================
-0       ``clk``      659   non-inverting ``scan_in[0]``, ``scan_out[0]``
-1 to 2  ``clk``      660   non-inverting ``scan_in[1:2]``, ``scan_out[1:2]``
-3       ``clk``      659   non-inverting ``scan_in[3]``, ``scan_out[3]``
-4 to 6  ``clk``      660   non-inverting ``scan_in[4:6]``, ``scan_out[4:6]``
-7       ``clk``      659   non-inverting ``scan_in[7]``, ``scan_out[7]``
-8 to 10 ``clk``      660   non-inverting ``scan_in[8:10]``, ``scan_out[8:10]``
-11      ``ring_clk`` 178   non-inverting ``scan_in[11]``, ``scan_out[11]``
-======= ============ ===== ============= =====================================
+======= ============ ==================== ============ ============= =====================================
+Chain   Clock        Flops in 2.0 and 2.1 Flops in 2.2 Polarity      Ports
+======= ============ ==================== ============ ============= =====================================
+0       ``clk``      659                  659          non-inverting ``scan_in[0]``, ``scan_out[0]``
+1 to 2  ``clk``      660                  660          non-inverting ``scan_in[1:2]``, ``scan_out[1:2]``
+3       ``clk``      659                  659          non-inverting ``scan_in[3]``, ``scan_out[3]``
+4       ``clk``      660                  661          non-inverting ``scan_in[4]``, ``scan_out[4]``
+5 to 6  ``clk``      660                  660          non-inverting ``scan_in[5:6]``, ``scan_out[5:6]``
+7       ``clk``      659                  659          non-inverting ``scan_in[7]``, ``scan_out[7]``
+8 to 10 ``clk``      660                  660          non-inverting ``scan_in[8:10]``, ``scan_out[8:10]``
+11      ``ring_clk`` 178                  178          non-inverting ``scan_in[11]``, ``scan_out[11]``
+======= ============ ==================== ============ ============= =====================================
 
-A tester shifts chains 0 to 10 with ``clk`` and chain 11 with ``ring_clk``,
-and a full load takes 660 shift cycles. The shift mode, ``scan_en`` and the
-clock gates behave as in release 1.1 (section Scan). Run for the derivative
-(``DESIGN=torun_iq64``), the scan shift check reads this table. Besides
-holding every chain to it, the check fails a core chain longer than 683 flops
-and any chain that inverts, whatever the table states. The table was traced
-and shifted end to end on the placed and the final netlists of 4066251, and
-the floorplan check traced the same chains, each on one clock, with all 7,435
-scan flops on a chain.
+In release 2.2 the spare flop ``spare_c00_r03_flop`` holds THROTTLE_FORCE. It
+stands in chain 4 just before ``u_regs.quota_hold``, on the same ungated
+``clk`` leaf, and is followed by a spare inverter, so chain 4 stays
+non-inverting. The other 79 spare flops keep their clock and scan pins tied
+and are in no chain.
+
+A tester shifts chains 0 to 10 with ``clk`` and chain 11 with ``ring_clk``.
+A full load takes 660 shift cycles in releases 2.0 and 2.1 and 661 in release
+2.2. The shift mode, ``scan_en`` and the clock gates behave as in release 1.1
+(section Scan). Run for the derivative (``DESIGN=torun_iq64``), the scan shift
+check reads the column of the release that it is given (2.0, 2.1 or 2.2).
+Besides holding every chain to it, the check fails a core chain longer than
+683 flops and any chain that inverts, whatever the table states. It leaves
+out a spare flop only while the flop's clock pin is on a tie net, so a spare
+flop in use must be on a chain. The column of releases 2.0 and 2.1 was traced
+and shifted end to end on the placed and the final netlists of 4066251 and
+on the final netlist of release 2.1, and the floorplan check traced the same
+chains, each on one clock, with all 7,435 scan flops on a chain.
 
 Power
 ~~~~~
@@ -1057,8 +1069,10 @@ A spare is named ``spare_cCC_rRR_ROLE``, CC and RR being its cluster's column
 and row on the grid, and ROLE the cell's name in the table above; the tie
 nets are ``spare_cCC_rRR_lo`` and ``spare_cCC_rRR_hi``. ``get_cells
 spare_*`` finds all 1,120 spares, ``get_cells spare_c04_r03_*`` one cluster,
-and ``get_cells spare_*_flop`` the 80 spare flops. The project's scan and
-clock checks leave out cells named ``spare_`` and say so in their output.
+and ``get_cells spare_*_flop`` the 80 spare flops. The project's scan,
+floorplan and clock checks leave out a spare flop whose clock pin is on a tie
+net, and say so in their output. A spare flop in use is checked as any other
+register.
 
 Placement
 ~~~~~~~~~

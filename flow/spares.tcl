@@ -1,12 +1,3 @@
-# Spare cells of release 2.1 on a copy of release 2.0's final database: clusters of the cells in
-# flow/spare_cluster.tsv on a grid over the core, placed into sites that only filler cells hold,
-# with every cell of release 2.0 where it was. The tie nets are routed incrementally.
-# Inputs: SPARE_INPUT_ODB (release 2.0's final database), SPARE_CLUSTER (the cluster's cell list),
-# SPARE_PITCH_X, SPARE_PITCH_Y (grid pitch in um) and SPARE_SEARCH (how far, x plus y in um, a
-# cluster's flop may stand from its grid point before the search widens to two and four times
-# that; the search widens only for points in the macro band). Writes 6_1_fill.odb and 6_1_fill.sdc of its flow variant, and a
-# report of the clusters.
-
 # slow and fast corners
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {

@@ -1,4 +1,4 @@
-# [DESIGN=torun_iq64] [DEF=placed.def] [FLOORPLAN_DEF=floorplan.def] [RELEASE=1.0] openroad -exit -no_init scripts/check_floorplan.tcl
+# [DESIGN=torun_iq64] [DEF=placed.def] [FLOORPLAN_DEF=floorplan.def] [RELEASE=1.0] [USED_SPARES=used_spares.txt] openroad -exit -no_init scripts/check_floorplan.tcl
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
@@ -199,6 +199,17 @@ proc clock_root {iterm {gates_name ""}} {
 
 proc scan_flop {inst} { string match SDF* [[$inst getMaster] getName] }
 
+# a spare flop whose clock pin is on its cluster's tie net is in no chain and no clock tree
+proc tied_spare {inst} {
+    if {![string match spare_* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 # the scan inputs and output ports that a net reaches through buffers and inverters
 proc scan_sinks {net} {
     set found {}
@@ -226,10 +237,16 @@ proc scan_sinks {net} {
 }
 
 proc check_chains {block} {
-    # spare flops (release 2.1's cells named spare_*) have their clock and scan pins tied, and
-    # belong to no chain; they are left out, and counted in the coverage line
-    set flops [lmap inst [$block getInsts] { expr {[scan_flop $inst] && ![string match spare_* [$inst getName]] ? $inst : [continue]} }]
-    set spares [llength [lmap inst [$block getInsts] { expr {[scan_flop $inst] && [string match spare_* [$inst getName]] ? $inst : [continue]} }]]
+    set flops {}
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {![scan_flop $inst]} continue
+        if {[tied_spare $inst]} {
+            incr spares
+        } else {
+            lappend flops $inst
+        }
+    }
     if {![llength $flops]} {
         item chains 0 "no scan flops in the layout, so no chain is stitched"
         return
@@ -275,8 +292,10 @@ proc check_chains {block} {
         item "chain $index" [expr {$fault eq ""}] [expr {$fault eq "" ? "$input to $expected through $length scan flops on $wanted" : "$input $fault"}]
     }
     set off [lmap inst $flops { expr {[dict exists $on_chain [$inst getName]] ? [continue] : [$inst getName]} }]
-    set left_out [expr {$spares ? ", $spares spare flops (spare_*) left out" : ""}]
-    item "chain coverage" [expr {![llength $off]}] "[dict size $on_chain] of [llength $flops] scan flops on a chain[expr {[llength $off] ? ", off: [some $off 3]" : ""}]$left_out"
+    set used [lmap inst $flops { expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]} }]
+    set details [expr {[llength $used] ? ", spare flops in use among them: [some $used 3]" : ""}]
+    if {$spares} { append details ", $spares spare flops with their clock tied left out" }
+    item "chain coverage" [expr {![llength $off]}] "[dict size $on_chain] of [llength $flops] scan flops on a chain[expr {[llength $off] ? ", off: [some $off 3]" : ""}]$details"
 }
 
 proc check_register_clocks {block} {
@@ -294,9 +313,48 @@ proc check_register_clocks {block} {
     if {![dict exists $::control_flops $::release]} { error "no release $::release, only [join [dict keys $::control_flops] " and "]" }
     set expected [dict get $::control_flops $::release]
     set owner [expr {$::design eq "torun_iq" ? "release $::release" : $::design}]
-    set text "$count flops of $pattern on $wanted with no clock gate, with [llength $control] CONTROL flops[expr {[llength $control] ? " ([some $control 3])" : ""}] where $owner has $expected"
-    if {[llength $faults]} { set text "[llength $faults] of $count flops of $pattern not on $wanted alone: [some $faults 3]" }
+
+    # spare flops in use, held to an ungated leaf of clk as the core registers are
+    set used {}
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {![scan_flop $inst] || ![string match spare_* [$inst getName]]} continue
+        incr spares
+        if {[tied_spare $inst]} continue
+        lappend used [$inst getName]
+        set root [clock_root [$inst findITerm CLK] gates]
+        if {$root ne $wanted || $gates} { lappend faults "[$inst getName] ($root, [expr {$gates ? "$gates clock gates" : "ungated"}])" }
+    }
+    set used [lsort $used]
+    set spares_text [expr {$spares ? "; no spare flop in use" : ""}]
+    if {[llength $used]} { set spares_text "; spare flops in use [some $used 3] on $wanted with no clock gate" }
+    if {[info exists ::env(USED_SPARES)]} {
+        set listed [used_spare_flops $block $::env(USED_SPARES)]
+        if {$listed ne $used} {
+            lappend faults "spare flops clocked: [expr {[llength $used] ? [some $used 3] : "none"}], in [file tail $::env(USED_SPARES)]: [expr {[llength $listed] ? [some $listed 3] : "none"}]"
+        }
+        append spares_text " as [file tail $::env(USED_SPARES)] lists"
+    }
+
+    set text "$count flops of $pattern on $wanted with no clock gate, with [llength $control] CONTROL flops[expr {[llength $control] ? " ([some $control 3])" : ""}] where $owner has $expected$spares_text"
+    if {[llength $faults]} { set text "not on $wanted alone, or not as listed: [some $faults 3] (of $count flops of $pattern and the spare flops in use)" }
     item "register clocks" [expr {$count && ![llength $faults] && [llength $control] == $expected}] $text
+}
+
+# the spare flops named in the change's list of used spares, one spare a line before its role
+proc used_spare_flops {block path} {
+    if {![file readable $path]} { error "cannot read $path" }
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    set flops {}
+    foreach line $lines {
+        if {![regexp {^\s*(\S+)} $line -> name] || [string match #* $name]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match spare_* $name]} { error "$path names $name, which is no spare of the layout" }
+        if {[scan_flop $inst]} { lappend flops $name }
+    }
+    return [lsort $flops]
 }
 
 # the extent of each issue port's macro group, in dbu

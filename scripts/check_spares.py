@@ -1,21 +1,4 @@
 #!/usr/bin/env python3
-"""Spare distance check of release 2.1, on a final DEF.
-
-Usage: check_spares.py DEF [--cluster flow/spare_cluster.tsv] [--limit 25] [--halo 2.16] [--table RST]
-
-Spares are the cells named spare_CLUSTER_ROLE, CLUSTER being cCC_rRR, the cluster's column and
-row on the insertion grid. A cluster is complete when it holds every cell of the cluster's cell
-list, each of its master, with every tied input on its cluster's tie net of the stated level and
-every other pin of a gate open. The check measures, for every standard cell of the logic (the
-cells that are not spares, fillers, decaps, taps or macros), the distance in x plus y from the
-cell's centre to the centre of the nearest complete cluster, and fails on a cell beyond the
-limit, on an incomplete cluster, on a spare in a macro's halo (which holds the channels between
-the payload macros) or in a placement blockage, and on any line of the DEF's components or nets
-that it cannot read. The spare share is the cluster's area, from the cell list and the LEF
-sizes, times the cluster count, over the area of the logic's cells and the spares. With --table,
-the clusters are also written as a reStructuredText table for the integration notes.
-"""
-
 import argparse
 import glob
 import os
@@ -100,8 +83,9 @@ def read_def(path):
     if len(components) != count:
         fail(f"{path} declares {count} components and lists {len(components)}")
 
-    # the nets of the spares' pins
+    # the nets of the spares' pins, with the number of pins on each
     nets = {}
+    pin_counts = {}
     section = re.search(r"^NETS (\d+)\s*;(.*?)^END NETS", text, re.M | re.S)
     if not section:
         fail(f"no NETS in {path}")
@@ -112,10 +96,12 @@ def read_def(path):
                 fail(f"unparsed net in {path}: {entry.strip()[:120]}")
             continue
         net = head.group(1)
-        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head.group(2)):
+        pins = re.findall(r"\( (\S+) (\S+) \)", head.group(2))
+        for inst, pin in pins:
             inst = inst.replace("\\", "")
             if inst.startswith("spare_"):
                 nets[(inst, pin)] = net
+                pin_counts[net] = len(pins)
 
     barred = []
     section = re.search(r"^BLOCKAGES \d+\s*;(.*?)^END BLOCKAGES", text, re.M | re.S)
@@ -124,7 +110,47 @@ def read_def(path):
             if "PLACEMENT" in entry:
                 for x0, y0, x1, y1 in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
                     barred.append(("placement blockage", int(x0), int(y0), int(x1), int(y1)))
-    return dbu, components, nets, barred
+    return dbu, components, nets, pin_counts, barred
+
+
+# the change's list of used spares: a spare's name and its role on each line, # for comments
+def read_used(path, components):
+    used = {}
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split(None, 1)
+        if not fields or fields[0].startswith("#"):
+            continue
+        name = fields[0]
+        if not SPARE.match(name) or name not in components:
+            fail(f"{path} line {number}: {name} is no spare of the layout")
+        if name in used:
+            fail(f"{path} line {number}: {name} is listed twice")
+        used[name] = fields[1].strip() if len(fields) > 1 else ""
+    return used
+
+
+# a spare in use has no input open, its clock and at least one input off its cluster's tie nets,
+# and an output that drives a pin. A gate may keep one input on a tie to serve as a smaller gate.
+def wiring_faults(inst, pins, nets, pin_counts, ties):
+    inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+    tied = [pin for pin in inputs if nets.get((inst, pin)) in ties]
+    faults = []
+    open_inputs = [pin for pin in inputs if nets.get((inst, pin)) is None]
+    if open_inputs:
+        faults.append(f"{inst} is in use with {', '.join(open_inputs)} open")
+    if inputs and len(tied) == len(inputs):
+        faults.append(f"{inst} is in use but still on its ties")
+    elif "CLK" in tied:
+        faults.append(f"{inst} is in use with its clock still tied")
+    for pin in [pin for pin, direction in pins.items() if direction == "OUTPUT"]:
+        net = nets.get((inst, pin))
+        if net is None or pin_counts.get(net, 0) < 2:
+            faults.append(f"{inst} is in use with its output {pin} driving nothing")
+    return faults
 
 
 def write_table(path, complete, dbu, def_file):
@@ -153,6 +179,7 @@ def main():
     parser.add_argument("--lef", action="append", default=["views/droop_sensor.lef"])
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--table")
+    parser.add_argument("--used")
     arguments = parser.parse_args()
 
     cluster = read_cluster(arguments.cluster)
@@ -160,9 +187,10 @@ def main():
     for role, (master, pins) in cluster.items():
         if master not in sizes:
             fail(f"no LEF size for {master} of {role}")
-    dbu, components, nets, barred = read_def(arguments.def_file)
+    dbu, components, nets, pin_counts, barred = read_def(arguments.def_file)
+    used = read_used(arguments.used, components) if arguments.used else {}
 
-    # macros with their halos
+    # macros with their halos, which hold the channels between the payload macros
     halo = round(arguments.halo * dbu)
     for name, (master, x, y, orient) in components.items():
         if classes.get(master, "").startswith("BLOCK"):
@@ -197,6 +225,7 @@ def main():
 
     faults = []
     complete = {}
+    in_use = {}
     for name in sorted(clusters):
         cells = clusters[name]
         missing = sorted(set(cluster) - set(cells))
@@ -215,6 +244,10 @@ def main():
         ties_wrong = []
         for role, (master, pins) in cluster.items():
             inst = f"spare_{name}_{role}"
+            if inst in used:
+                in_use.setdefault(name, []).append(role)
+                faults += wiring_faults(inst, lef_pins[master], nets, pin_counts, set(tie_nets.values()))
+                continue
             for pin, direction in lef_pins[master].items():
                 if pin in ("VDD", "VSS") or master.startswith(("TIELO", "TIEHI")):
                     continue
@@ -228,6 +261,8 @@ def main():
             ties_wrong.append("a tie cell drives no net")
         if ties_wrong:
             faults.append(f"cluster {name} is not tied as its cell list states: {'; '.join(ties_wrong[:3])}")
+            continue
+        if name in in_use:
             continue
         x0 = min(x for _, x, _, _, _ in cells.values())
         y0 = min(y for _, _, y, _, _ in cells.values())
@@ -258,7 +293,8 @@ def main():
                 worst = (distance, name, best[0], cx / dbu, cy / dbu)
             if distance > arguments.limit:
                 beyond.append(name)
-        if beyond:
+        # the limit holds for release 2.1's layout, before any spare is used
+        if beyond and not arguments.used:
             faults.append(f"{len(beyond)} {'cell' if len(beyond) == 1 else 'cells'} beyond {arguments.limit:g} um of a complete cluster, the worst"
                           f" {worst[1]} at ({worst[3]:.2f}, {worst[4]:.2f}) um, {worst[0]:.2f} um from spare_{worst[2]}")
 
@@ -272,14 +308,21 @@ def main():
           f" (the logic's {len(logic)} cells and the spares; fill, decap and tap cells aside)")
     if worst:
         print(f"worst distance {worst[0]:.2f} um: {worst[1]} at ({worst[3]:.2f}, {worst[4]:.2f}) um, from spare_{worst[2]}")
+    for name, roles in sorted(in_use.items()):
+        print(f"cluster {name} in use: {', '.join(sorted(roles))}")
     if arguments.table:
         write_table(arguments.table, complete, dbu, arguments.def_file)
     for fault in faults:
         print(f"FAIL spares: {fault}")
     if faults:
         return 1
-    print(f"PASS spares: every one of {len(logic)} cells within {arguments.limit:g} um of one of"
-          f" {len(complete)} complete clusters, the worst at {worst[0]:.2f} um; no spare in a halo or blockage")
+    if arguments.used:
+        print(f"PASS spares: {len(used)} spares in use wired off their ties, every other spare tied; worst distance"
+              f" {worst[0]:.2f} um to one of {len(complete)} complete clusters, shown and not held to"
+              f" {arguments.limit:g} um, which is release 2.1's limit; no spare in a halo or blockage")
+    else:
+        print(f"PASS spares: every one of {len(logic)} cells within {arguments.limit:g} um of one of"
+              f" {len(complete)} complete clusters, the worst at {worst[0]:.2f} um; no spare in a halo or blockage")
     return 0
 
 

@@ -128,14 +128,23 @@ proc statistics {values} {
     list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
 }
 
+# spare flops with their clock pin on a tie net, which are no register of any clock
+proc tied_spares {} {
+    set found {}
+    foreach pin [get_pins -quiet spare_*/CLK] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            if {[string match TIE* [get_property [$driver instance] ref_name]]} { dict set found [get_full_name [$pin instance]] 1 }
+        }
+    }
+    return $found
+}
+
 # edge-triggered registers of the clock, without macros and clock gates
-# spare cells (release 2.1's spare_*) are left out: their flops' clock pins are tied low, and a
-# spare flop is no register of any clock
 proc clock_registers {clock} {
     set found {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
-        if {[get_property $cell ref_name] in $::macro_masters || [string match spare_* [get_full_name $cell]]} continue
+        if {[get_property $cell ref_name] in $::macro_masters || [dict exists $::tied [get_full_name $cell]]} continue
         set gate 0
         foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
             if {[sta::is_clock $out]} { set gate 1 }
@@ -206,9 +215,13 @@ proc measure {} {
     report_line "parasitics  $::spef, one extraction for all corners"
     report_line "unannotated $unannotated [expr {$unannotated == 1 ? "driver" : "drivers"}], none on a clock net"
     report_line [format "bound       %.1f%% of the period from the mean of the clock's registers" $bound_pct]
-    set spares [llength [get_cells -quiet spare_*]]
-    if {$spares} {
-        report_line "spares      $spares cells named spare_* left out, their flops' clock pins tied low"
+    set ::tied [tied_spares]
+    set used [lmap pin [get_pins -quiet spare_*/CLK] {
+        set name [get_full_name [$pin instance]]
+        expr {[dict exists $::tied $name] ? [continue] : $name}
+    }]
+    if {[dict size $::tied] || [llength $used]} {
+        report_line "spares      [dict size $::tied] spare flops with their clock pin tied left out; in use, and measured as registers: [expr {[llength $used] ? [lrange [lsort $used] 0 2] : "none"}]"
     }
     report_line ""
     report_line [format "%-9s %-8s %-18s %5s %8s %8s %8s %8s %8s %7s" clock corner group pins min mean max skew offset bound]
@@ -216,14 +229,19 @@ proc measure {} {
     set far {}
     set unread {}
     set measured {}
+    set sinks {}
     foreach clock [all_clocks] {
         set name [get_name $clock]
         set bound [expr {$bound_pct / 100.0 * [get_property $clock period]}]
         if {[llength [all_registers -fall_clock $clock -edge_triggered]]} { error "$name has falling-edge registers, which this report does not measure" }
         set registers [clock_registers $clock]
+        set sinks [dict merge $sinks $registers]
         set groups [list registers [dict values $registers]]
         lappend groups "port registers" [lmap {cell pin} $registers { expr {[dict exists $ports $cell] ? $pin : [continue]} }]
         dict for {master pins} $macro_pins { lappend groups $master $pins }
+        # a spare flop in use is shown against the mean, with no bound, as it is no port register
+        set in_use [lmap {cell pin} $registers { expr {$cell in $used ? $pin : [continue]} }]
+        if {[llength $in_use]} { lappend groups "spare flops in use" $in_use }
 
         foreach corner [dict keys $corners] {
             set mean ""
@@ -247,14 +265,15 @@ proc measure {} {
                     report_line [format "%-9s %-8s %-18s %5d %8.1f %8.1f %8.1f %8.1f" $name $corner $group [dict size $times] $low $average $high [expr {$high - $low}]]
                     continue
                 }
+                set bounded [expr {$group ne "spare flops in use"}]
                 set worst 0.0
                 dict for {pin time} $times {
                     set offset [expr {$time - $mean}]
                     if {abs($offset) > abs($worst)} { set worst $offset }
-                    if {abs($offset) > $bound} { lappend far [format "%s (%s, %s, %+.1f ps)" [get_full_name $pin] $name $corner $offset] }
+                    if {$bounded && abs($offset) > $bound} { lappend far [format "%s (%s, %s, %+.1f ps)" [get_full_name $pin] $name $corner $offset] }
                     if {$group in $::macro_masters} { dict set measured [list [get_full_name $pin] $corner] 1 }
                 }
-                report_line [format "%-9s %-8s %-18s %5d %8.1f %8.1f %8.1f %8.1f %+8.1f %7.1f" $name $corner $group [dict size $times] $low $average $high [expr {$high - $low}] $worst $bound]
+                report_line [format "%-9s %-8s %-18s %5d %8.1f %8.1f %8.1f %8.1f %+8.1f %7s" $name $corner $group [dict size $times] $low $average $high [expr {$high - $low}] $worst [expr {$bounded ? [format %.1f $bound] : "-"}]]
             }
         }
     }
@@ -271,6 +290,11 @@ proc measure {} {
 
     report_line ""
     set failures 0
+    set unclocked [lmap name $used { expr {[dict exists $sinks $name] ? [continue] : $name} }]
+    if {[llength $unclocked]} {
+        incr failures
+        report_line "FAIL spare flops in use that are registers of no clock: [lrange $unclocked 0 2]"
+    }
     if {[llength $unread]} {
         incr failures
         report_line "FAIL [llength $unread] register clock pins without a rising arrival, such as [lrange $unread 0 2]"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# scan_chains.py NETLIST CHAINS_OUT --notes NOTES (--release RELEASE | --design torun_iq64)
+# scan_chains.py NETLIST CHAINS_OUT --notes NOTES --release RELEASE [--design torun_iq64]
 import argparse
 import re
 import sys
@@ -10,6 +10,7 @@ FLOP = re.compile(r"^SDF[HL]x")
 REPEATER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(LO|HI)")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK"}
 POLARITY = ("non-inverting", "inverting")
 TABLE_BORDER = re.compile(r"^=+( +=+)*\s*$")
@@ -46,10 +47,13 @@ class Netlist:
                 self.sinks[n].append((name, p))
                 if p in OUTPUT_PINS:
                     self.drivers[n] = name
-        # spare flops (release 2.1's cells named spare_*) have their clock and scan pins tied and
-        # belong to no chain: they are left out, and counted apart
+        # a spare flop with its clock tied belongs to no chain and is left out. A spare flop that a
+        # metal-only change has clocked is a register like any other and must be on a chain.
+        tie_nets = {pins[pin] for master, pins in self.cells.values() if TIE.match(master) for pin in ("L", "H") if pin in pins}
         scan_flops = {name for name, (master, _) in self.cells.items() if FLOP.match(master)}
-        self.spares = {name for name in scan_flops if name.startswith(SPARE)}
+        self.spares = {name for name in scan_flops if name.startswith(SPARE)
+                       and self.cells[name][1].get("CLK") in tie_nets}
+        self.used_spares = {name for name in scan_flops if name.startswith(SPARE)} - self.spares
         self.flops = scan_flops - self.spares
 
     # scan inputs and scan outputs that a net reaches through buffers and inverters
@@ -122,7 +126,7 @@ class Netlist:
                 net = self.cells[where][1].get("QN", "")
             chains[index] = {"flops": flops, "length": len(flops), "inverted": (len(flops) + inverters) % 2,
                              "clocks": clocks, "error": error}
-        return chains, len(self.flops - on_chain)
+        return chains, self.flops - on_chain
 
 
 def simple_table(lines, start):
@@ -155,8 +159,8 @@ def simple_table(lines, start):
     return header[0][2], [(number, cells) for kind, number, cells in rows if kind == "row"], line_number - 1
 
 
-# per chain clock, flop count and polarity, from the table of the notes' section
-def read_notes(path, flops_title, section_title="Scan", chain_count=CHAIN_COUNT):
+# per chain clock, flop count and polarity of one release, from the table of the notes' section
+def read_notes(path, release, section_title="Scan", chain_count=CHAIN_COUNT):
     try:
         lines = open(path).read().split("\n")
     except OSError as error:
@@ -181,6 +185,11 @@ def read_notes(path, flops_title, section_title="Scan", chain_count=CHAIN_COUNT)
         raise NotesError(f"{len(chain_tables)} tables with a Chain column in the {section_title} section")
     start, header, rows = chain_tables[0]
 
+    # a column of flop counts serves each release that its title names, as in "Flops in 2.0 and 2.1"
+    flops_title = f"Flops in {release}"
+    for name in header:
+        if name.startswith("Flops in ") and release in re.split(r",\s*|\s+and\s+", name[len("Flops in "):]):
+            flops_title = name
     wanted = {"Chain": None, "Clock": None, flops_title: None, "Polarity": None, "Ports": None}
     for column, name in enumerate(header):
         if name in wanted:
@@ -225,22 +234,15 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("chains_out")
     parser.add_argument("--notes", required=True)
-    parser.add_argument("--release")
+    parser.add_argument("--release", required=True)
     parser.add_argument("--design", default="torun_iq", choices=sorted(DESIGNS))
     arguments = parser.parse_args()
     design = DESIGNS[arguments.design]
     chain_count = design["chains"]
-    if arguments.design == "torun_iq":
-        if not arguments.release:
-            parser.error("torun_iq needs --release")
-        flops_title = f"Flops in {arguments.release}"
-        source = f"the notes for release {arguments.release}"
-    else:
-        flops_title = "Flops"
-        source = f"the notes for {arguments.design}"
+    source = f"the notes for release {arguments.release}"
 
     try:
-        stated = read_notes(arguments.notes, flops_title, design["section"], chain_count)
+        stated = read_notes(arguments.notes, arguments.release, design["section"], chain_count)
     except NotesError as error:
         report(False, "notes", f"{arguments.notes}: {error}")
         return 2
@@ -299,9 +301,16 @@ def main():
         else:
             report(True, "chain limits", f"{cores} core chains of at most {limit} flops, every chain non-inverting")
 
-    on_chain = len(netlist.flops) - unchained
-    left_out = f", {len(netlist.spares)} spare flops (spare_*) left out" if netlist.spares else ""
-    passed = report(not unchained, "chain coverage", f"{on_chain} of {len(netlist.flops)} scan flops on a chain{left_out}") and passed
+    on_chain = len(netlist.flops) - len(unchained)
+    details = ""
+    if netlist.used_spares:
+        used = len(netlist.used_spares)
+        details += f", {used} spare {'flop' if used == 1 else 'flops'} in use among them ({', '.join(sorted(netlist.used_spares)[:3])})"
+    if netlist.spares:
+        details += f", {len(netlist.spares)} spare flops with their clock tied left out"
+    if unchained:
+        details += f", off: {', '.join(sorted(unchained)[:3])}"
+    passed = report(not unchained, "chain coverage", f"{on_chain} of {len(netlist.flops)} scan flops on a chain{details}") and passed
     return 0 if passed else 1
 
 

@@ -1,12 +1,12 @@
 #!/bin/bash
-# [DESIGN=torun_iq64] [SCAN_RELEASE=1.0] [SCAN_NOTES=doc/integration.rst] scripts/scan_shift.sh [NETLIST] [WORK_DIR] [RELEASE]
+# [DESIGN=torun_iq64] [SCAN_RELEASE=1.0|2.0] [SCAN_NOTES=doc/integration.rst] scripts/scan_shift.sh [NETLIST] [WORK_DIR] [RELEASE]
 set -u
 cd "$(dirname "$0")/.."
 design=${DESIGN:-torun_iq}
 notes=${SCAN_NOTES:-doc/integration.rst}
 simulate=${SIMULATE:-tools/netlist_sim.sh}
 
-# the release by its number, or the derivative with its own table, bench and limits
+# each design with its own table, bench and limits, and its release by number
 case $design in
   torun_iq)
     netlist=${1:-build/flow/results/asap7/torun_iq/base/3_place.v}
@@ -20,10 +20,11 @@ case $design in
   torun_iq64)
     netlist=${1:-build/iq64/flow/results/asap7/torun_iq64/base/3_place.v}
     work=${2:-build/iq64_checks/shift}
+    release=${3:-${SCAN_RELEASE:-2.0}}
     chains=12
     bench=build/iq64/source/tb/scan_shift_tb.sv
-    selection=(--design torun_iq64)
-    label=torun_iq64
+    selection=(--design torun_iq64 --release "$release")
+    label="torun_iq64 release $release"
     ;;
   *)
     echo "FAIL scan shift: no design $design"

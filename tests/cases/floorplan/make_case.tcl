@@ -1,5 +1,5 @@
 # DEF=good.def CASE=name OUT=folder openroad -exit -no_init tests/cases/floorplan/make_case.tcl
-# writes OUT/CASE.def (and OUT/CASE.lef or OUT/CASE.mk where the fault is in those) with one fault.
+# writes OUT/CASE.def (and OUT/CASE.lef, OUT/CASE.mk or OUT/CASE.used where the fault is in those) with one fault.
 
 set root [file dirname [file dirname [file dirname [file dirname [file normalize [info script]]]]]]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
@@ -155,6 +155,48 @@ switch $case {
         set clock [[lindex $flops 0] findITerm CLK]
         $clock disconnect
         $clock connect [[[first ICG*] findITerm GCLK] getNet]
+    }
+    spare_stitched -
+    spare_unstitched -
+    spare_gated -
+    spare_unlisted {
+        # release 2.1 with a spare flop wired as release 2.2 wires THROTTLE_FORCE: on the leaf of
+        # quota_hold, just before it in chain 4, its QN through a spare inverter
+        set flop [$block findInst spare_c00_r03_flop]
+        set inverter [$block findInst spare_c00_r03_inv_a]
+        set register [lindex [lmap inst [$block getInsts] { expr {[string match u_regs.quota_hold* [$inst getName]] ? $inst : [continue]} }] 0]
+        if {$flop eq "NULL" || $inverter eq "NULL" || $register eq ""} { error "no spare flop, spare inverter or quota_hold" }
+        set scan_in [[$register findITerm SI] getNet]
+        foreach pin {CLK SE SI} {
+            set net [[$register findITerm $pin] getNet]
+            [$flop findITerm $pin] disconnect
+            [$flop findITerm $pin] connect $net
+        }
+        set flop_out [odb::dbNet_create $block scan_case_q]
+        set inverter_out [odb::dbNet_create $block scan_case_si]
+        [$flop findITerm QN] connect $flop_out
+        [$inverter findITerm A] disconnect
+        [$inverter findITerm A] connect $flop_out
+        [$inverter findITerm Y] connect $inverter_out
+        [$register findITerm SI] disconnect
+        [$register findITerm SI] connect $inverter_out
+        set listed "spare_c00_r03_flop\tTHROTTLE_FORCE\nspare_c00_r03_inv_a\tchain 4 polarity"
+
+        # out of the chain with its scan input tied again, on a gated clock, or missing from the list
+        if {$case eq "spare_unstitched"} {
+            [$register findITerm SI] disconnect
+            [$register findITerm SI] connect $scan_in
+            [$flop findITerm SI] disconnect
+            [$flop findITerm SI] connect [$block findNet spare_c00_r03_lo]
+        } elseif {$case eq "spare_gated"} {
+            [$flop findITerm CLK] disconnect
+            [$flop findITerm CLK] connect [[[first ICG*] findITerm GCLK] getNet]
+        } elseif {$case eq "spare_unlisted"} {
+            set listed "spare_c00_r03_inv_a\tchain 4 polarity"
+        }
+        set file [open $out/$case.used w]
+        puts $file "# spare\trole\n$listed"
+        close $file
     }
     slvt_heavy {
         set cells [logic]

@@ -16,6 +16,7 @@ fi
 def=${DEF:-$results/3_place.def}
 floorplan=${FLOORPLAN_DEF:-$results/2_floorplan.def}
 out=${OUT:-$default_out}
+rm -rf $out
 mkdir -p $out
 
 cases=(
@@ -45,6 +46,18 @@ if [ "$design" = torun_iq64 ]; then
     )
 fi
 
+# a layout with spares: the spare flop stitched as release 2.2 stitches it passes, and fails
+# out of its chain, on a gated clock, or clocked but not in the list of used spares
+if grep -q -m1 "^ *- spare_c" $def; then
+    cases+=(
+        "spare_stitched|chain coverage|check_floorplan|pass"
+        "spare_stitched|register clocks|check_floorplan|pass"
+        "spare_unstitched|chain coverage|check_floorplan"
+        "spare_gated|register clocks|check_floorplan"
+        "spare_unlisted|register clocks|check_floorplan"
+    )
+fi
+
 run() {
     openroad -threads 4 -exit -no_init scripts/$1.tcl > $2 2>&1
 }
@@ -55,8 +68,8 @@ for script in $scripts_used; do
     DEF=$def FLOORPLAN_DEF=$floorplan run $script $out/base_$script.log
 done
 for entry in "${cases[@]}"; do
-    IFS='|' read -r name item script <<< "$entry"
-    if ! DEF=$def CASE=$name OUT=$out openroad -threads 4 -exit -no_init tests/cases/floorplan/make_case.tcl > $out/$name.make.log 2>&1; then
+    IFS='|' read -r name item script expected <<< "$entry"
+    if [ ! -f $out/$name.def ] && ! DEF=$def CASE=$name OUT=$out openroad -threads 4 -exit -no_init tests/cases/floorplan/make_case.tcl > $out/$name.make.log 2>&1; then
         echo "FAIL $name: the faulty copy was not made, see $out/$name.make.log"
         failed=1
         continue
@@ -65,11 +78,24 @@ for entry in "${cases[@]}"; do
     [ $name = utilization_high ] && settings+=(FLOORPLAN_DEF=$out/$name.def)
     [ -f $out/$name.lef ] && settings+=(SENSOR_LEF=$out/$name.lef)
     [ -f $out/$name.mk ] && settings+=(CONFIG=$out/$name.mk)
-    env "${settings[@]}" openroad -threads 4 -exit -no_init scripts/$script.tcl > $out/$name.log 2>&1
-    status=$?
+    [ -f $out/$name.used ] && settings+=(USED_SPARES=$out/$name.used)
+    # a copy that serves two items is checked once
+    if [ ! -f $out/$name.status ]; then
+        env "${settings[@]}" openroad -threads 4 -exit -no_init scripts/$script.tcl > $out/$name.log 2>&1
+        echo $? > $out/$name.status
+    fi
+    status=$(cat $out/$name.status)
     if ! grep -q "^PASS $item " $out/base_$script.log; then
         echo "FAIL $name: '$item' does not pass on $def, so the fault shows nothing"
         failed=1
+    elif [ "$expected" = pass ]; then
+        if [ $status -eq 0 ] && grep -q "^PASS $item " $out/$name.log; then
+            echo "PASS $name: $(grep "^PASS $item " $out/$name.log)"
+        else
+            echo "FAIL $name: '$item' or another item fails on a copy that should pass"
+            grep "^FAIL " $out/$name.log | head -3
+            failed=1
+        fi
     elif [ $status -eq 0 ] || ! grep -q "^FAIL $item " $out/$name.log; then
         echo "FAIL $name: '$item' was not caught (exit $status)"
         failed=1

@@ -31,13 +31,13 @@ elif case == "notes_690":
     section = text.find("\nDerivative torun_iq64\n")
     if section < 0:
         sys.exit(f"no section Derivative torun_iq64 in {source_path}")
-    row = re.compile(r"^(0(?: to (\d+))? +)(``clk`` +)(\d+ +)(non-inverting +)(.*)$", re.M)
+    row = re.compile(r"^(0(?: to (\d+))? +)(``clk`` +)((?:\d+ +)+)(non-inverting +)(.*)$", re.M)
     found = row.search(text, section)
     if not found:
         sys.exit(f"no row of chain 0 in the derivative's table of {source_path}")
     chain_width = len(found.group(1))
-    flops_width = len(found.group(4))
-    lines = ["0".ljust(chain_width) + found.group(3) + "690".ljust(flops_width) + found.group(5)
+    flops = re.sub(r"\d+ *", lambda count: "690".ljust(len(count.group(0))), found.group(4))
+    lines = ["0".ljust(chain_width) + found.group(3) + flops + found.group(5)
              + "``scan_in[0]``, ``scan_out[0]``"]
     if found.group(2):
         last = int(found.group(2))
@@ -47,7 +47,8 @@ elif case == "notes_690":
                      + f"``scan_in[{span}]``, ``scan_out[{span}]``")
     edits.append((found.start(), found.end(), "\n".join(lines)))
     names = ["chain 0 of torun_iq64 stated as 690 flops"]
-elif case in ("si_cut", "si_swap", "se_low", "chain_ring_clock", "chain_inverted", "chain_long", "chain_690"):
+elif case in ("si_cut", "si_swap", "se_low", "chain_ring_clock", "chain_inverted", "chain_long", "chain_690",
+              "spare_stitched", "spare_unstitched"):
     flop = re.compile(r"^ SDF[HL]x\w+ (\\\S+|\S+) +\((.*?)\);", re.M | re.S)
     flops = list(flop.finditer(text))
     if len(flops) < 3000:
@@ -120,6 +121,33 @@ elif case in ("si_cut", "si_swap", "se_low", "chain_ring_clock", "chain_inverted
             cells += f" INVx1_ASAP7_75t_R scan_case_inverter (.A({previous}),\n    .Y(scan_case_si));\n"
         else:
             cells += f" BUFx2_ASAP7_75t_R scan_case_buffer (.A({previous}),\n    .Y(scan_case_si));\n"
+    elif case == "spare_stitched":
+        # release 2.1 with a spare flop wired as release 2.2 wires THROTTLE_FORCE: on the leaf of
+        # quota_hold, just before it in chain 4, its QN through a spare inverter
+        target = next(match for name, match in by_name.items() if name.startswith("\\u_regs.quota_hold"))
+        spare = by_name.get("spare_c00_r03_flop")
+        inverter = re.search(r"^ INVx1_ASAP7_75t_L spare_c00_r03_inv_a \((.*?)\);", text, re.M | re.S)
+        if spare is None or inverter is None:
+            sys.exit(f"no spare flop and inverter of cluster c00_r03 in {source_path}")
+        touched = [target, spare]
+        edits.append((*spare.span(2), f".CLK({pin_net(target, 'CLK')}),\n    .QN(scan_case_q),\n    .D({pin_net(spare, 'D')}),\n"
+                      f"    .SE({pin_net(target, 'SE')}),\n    .SI({pin_net(target, 'SI')})"))
+        edits.append((*inverter.span(1), ".A(scan_case_q),\n    .Y(scan_case_si)"))
+        edits.append((*pin_span(target, "SI"), "scan_case_si"))
+        edits.append((text.index("\n wire ") + 1,) * 2 + (" wire scan_case_q;\n wire scan_case_si;\n",))
+    elif case == "spare_unstitched":
+        # the spare flop in use taken out of its chain, its scan input tied again and its clock kept
+        netlist = Netlist(source_path)
+        if len(netlist.used_spares) != 1:
+            sys.exit(f"{len(netlist.used_spares)} spare flops in use in {source_path}, not one")
+        spare = by_name[next(iter(netlist.used_spares))]
+        stops = netlist.next_stops(pin_net(spare, "QN").strip())
+        if len(stops) != 1 or stops[0][0] != "flop":
+            sys.exit(f"{spare.group(1)} reaches {stops}, not one flop")
+        following = by_name[stops[0][1]]
+        touched = [spare, following]
+        edits.append((*pin_span(following, "SI"), pin_net(spare, "SI")))
+        edits.append((*pin_span(spare, "SI"), spare.group(1).rsplit("_", 1)[0] + "_lo"))
     else:
         # one SDFH flop and one inverter, as the CONTROL flop of release 1.1 is stitched
         target = chain_3_flop()
