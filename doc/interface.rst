@@ -25,7 +25,9 @@ entries and the function of release 1.1, CONTROL included. Its top module and
 its cell in every view are named ``torun_iq64``, so that one library can hold
 both blocks. Its ports, clocks and registers are those of ``torun_iq``, except
 that ``scan_in`` and ``scan_out`` are wider. Where a value differs between the
-two blocks, both are given.
+two blocks, both are given. ``torun_iq64`` is delivered as releases 2.0 and
+2.1, which have the same function, and as release 2.2, which adds the
+THROTTLE_FORCE bit of CONTROL (see Throttle). Release 2.2 changes no port.
 
 ============ ============ ============== ==================================================
 Name         ``torun_iq`` ``torun_iq64`` Meaning
@@ -360,6 +362,36 @@ The sensor's ``threshold`` input is driven by the THRESHOLD register. The
 sensor raises ``alarm`` 250 ps after a rising edge of ``clk`` when the supply
 that it measures, as a 6-bit code, is below the threshold code at that edge.
 
+Forced throttle (release 2.2). Firmware can hold issue at two ports a cycle
+without an alarm by setting THROTTLE_FORCE, bit 1 of CONTROL. The throttle
+register is loaded with ``alarm`` OR THROTTLE_FORCE at every edge, so while
+the bit is 1 the throttle acts exactly as while ``alarm`` is high. Everything
+said above of the registered alarm, and of THROTTLE_CYCLES below, holds for
+that OR. Because the bit and the alarm feed one register, a throttled period
+in which one of them falls while the other is 1 goes on without a break, and
+its port pairs keep alternating. The latency from a CONTROL write that the core
+performs in cycle W, with ``alarm`` low, is:
+
+========= ================================================================
+Cycle     Seen
+========= ================================================================
+W         the write is performed and THROTTLE_FORCE is still 0
+W+1       THROTTLE_FORCE is 1 (the bit's first cycle, as A for ``alarm``)
+W+2       select is limited and ports 0 and 1 are granted
+W+3       ports 2 and 3 are granted, and the issue ports still show the
+          unlimited grants of W+1
+W+4       the issue ports show at most two valid micro-ops (ports 0 and
+          1), and the pairs alternate from here on
+========= ================================================================
+
+The issue ports therefore show at most two valid micro-ops from the third
+cycle after the first cycle in which the bit is 1, the latency of ``alarm``.
+A write that clears the bit in cycle V, with ``alarm`` low, limits select up
+to V+1 and the issue ports up to V+3, and all ports are granted from V+2 and
+shown from V+4. THROTTLE_CYCLES then counts V-W throttled cycles for the
+window. The alarm path keeps its latency of three cycles from the sensor's
+pin, because the OR stands before the throttle register.
+
 Quota unit
 ----------
 
@@ -413,7 +445,8 @@ Address  Name               Bits Reset        Access
 0x04     INTERVAL           16   512          read, write; a write restarts the interval
 0x05     THRESHOLD          6    0x20         read, write; drives the sensor
 0x06     THROTTLE_CYCLES    16   0            read, write; counts throttled cycles
-0x07     CONTROL            1    0            read, write; holds quota moves (release 1.1)
+0x07     CONTROL            2    0            read, write; bit 0 holds quota moves (release
+                                              1.1), bit 1 forces the throttle (release 2.2)
 0x08-0B  STALLS0 to STALLS3 16   0            read only; stalls of the last interval
 0x0C-0F  PEAK0 to PEAK3     7    0            read only; peak occupancy of the last interval
 0x10-13  OCCUPANCY0 to 3    7    0            read only; occupancy now
@@ -427,21 +460,31 @@ entries.
 
 A write stores the low bits of the data and ignores the rest. THROTTLE_CYCLES
 adds one in every cycle in which the registered alarm is 1, and stays at 0xFFFF
-once there. A ring write of THROTTLE_CYCLES in the same cycle as an increment
+once there. In release 2.2 that includes every cycle throttled by
+THROTTLE_FORCE. A ring write of THROTTLE_CYCLES in the same cycle as an increment
 wins, so the written value is kept. A read returns the value at the start of
 the cycle in which the core performs the access. A write to a read-only
 register, and any access to an address above 0x13, is not carried out and is
 not acknowledged.
 
 Release 1.1 adds CONTROL at 0x07, an address that release 1.0 left unmapped
-and refused. Its bits are:
+and refused. Release 2.2 adds bit 1. Its bits are:
 
-===== ============ ============================================================
-Bit   Field        Meaning
-===== ============ ============================================================
-0     QUOTA_HOLD   1 holds the quota unit's moves (see Quota unit)
-31:1  (none)       read as 0, ignored on write
-===== ============ ============================================================
+===== ============== ========= ==============================================
+Bit   Field          Releases  Meaning
+===== ============== ========= ==============================================
+0     QUOTA_HOLD     from 1.1  1 holds the quota unit's moves (see Quota unit)
+1     THROTTLE_FORCE 2.2       1 throttles issue as a high ``alarm`` does (see
+                               Throttle); reset 0
+31:2  (none)         from 1.1  read as 0, ignored on write
+===== ============== ========= ==============================================
+
+In releases 1.1, 2.0 and 2.1 bit 1 does not exist: it reads as 0 and is
+ignored on write, as bits 31 to 2 are. Release 1.1 stated that bits 31 to 1
+are ignored on write, so firmware written to that statement that sets
+QUOTA_HOLD by writing all ones to CONTROL also forces the throttle on release
+2.2, and reads back 0x3. Firmware for release 2.2 must write bit 1 as 0 unless
+it means to force the throttle.
 
 Register ring
 -------------
@@ -547,6 +590,11 @@ reset clears QUOTA_HOLD, so the quota unit moves entries again from the first
 interval after the reset, and a ring reset leaves CONTROL as it was. A CONTROL
 access that a core reset meets in mid-access, and one in the first cycle after
 either reset ends, has the outcome that a QUOTA access would have in its place.
+
+In release 2.2 a core reset also clears THROTTLE_FORCE, together with the
+throttle register, so the throttle follows ``alarm`` alone from the first
+cycle out of reset. A ring reset alone leaves THROTTLE_FORCE set, and the
+throttle keeps limiting issue and THROTTLE_CYCLES keeps counting through it.
 
 Test
 ----
