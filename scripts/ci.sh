@@ -61,6 +61,9 @@ derivative_steps() {
   step iq64_reset_sim $own scripts/reset_sim.sh
   # release 2.1's configuration, read and checked against the lock and the design
   step iq64_eco1_function signoff run signoff/torun_iq64_eco1.toml --only lock,design -j 4
+  # release 2.2's patched copy, its configuration and its bench
+  step iq64_eco2_source make iq64-eco2-source
+  step iq64_eco2_function signoff run signoff/torun_iq64_eco2.toml --only lock,design,bench -j 4
 }
 
 # both groups side by side, each with its own log; a step that never reported fails

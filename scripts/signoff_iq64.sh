@@ -24,26 +24,32 @@ step() {
 }
 
 final=build/iq64/flow/results/asap7/torun_iq64/eco
+status_file=build/signoff_all/derivative_layouts.status
+rm -f "$status_file"
+mkdir -p "$(dirname "$status_file")"
 
 # the derivative from a clean build to GDS, and the flow's own static drop at its placement
 step layout make iq64-gds
 step ir_place make iq64-ir-place
 
-# release 2.1 on a copy of the derivative's final database
+# releases 2.1 and 2.2, each on a copy of the release before, and release 2.2's reference netlist.
+# The releases' run starts release 2.1's sign-off once the status file says that all three are built.
 step spare_layout make iq64-spare-gds
+step eco2_layout make iq64-eco2-gds
+echo "$failed" > "$status_file"
 
-# the sign-off command over every check, at four jobs since a whole run of this size takes
-# most of the memory at eight. Its figures are recorded for the release run, which compares
-# with them and so runs apart, after this one.
+# release 2.2's whole run, then the derivative's with release 2.2's own checks beside it. Each
+# sign-off run takes four jobs, since two derivative runs and the releases' run share the
+# machine's memory.
+step eco2 scripts/signoff_iq64_eco2.sh signoff
+grep -E "^(PASS|FAIL) |^SIGNOFF|^[0-9]+ passed" "$log_dir/eco2.log"
+scripts/signoff_iq64_eco2.sh checks > "$log_dir/eco2_checks.log" 2>&1 &
+eco2_checks=$!
+
+# the sign-off command over every check, recorded
 step signoff signoff run signoff/torun_iq64.toml -j 4 --record
 grep -E "^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF" "$log_dir/signoff.log"
 step signoff_verdict grep -q "^SIGNOFF PASS torun_iq64:" "$log_dir/signoff.log"
-
-# release 2.1's whole run and own checks, beside the rest of this script, in a log of its own.
-# It starts once the derivative's run has ended, so that no more than two sign-off runs share the
-# machine's memory with the releases' run.
-scripts/signoff_iq64_eco1.sh > "$log_dir/spare.log" 2>&1 &
-spare=$!
 
 # own checks of the derivative's layout, with its own targets
 own="env DESIGN=torun_iq64"
@@ -60,21 +66,10 @@ step views make iq64-views
 step check_views make iq64-check-views
 step liberty_budget python3 scripts/liberty_budget.py --design torun_iq64
 
-# release 2.1's run, then its figures against the derivative's in a before-and-after table, and
-# that comparison failing on a changed figure
-start=$(date +%s)
-wait $spare
+wait $eco2_checks
 status=$?
-echo "DONE release 2.1, exit $status ($(( $(date +%s) - start )) s more)"
-grep -E "^(PASS|FAIL) |^SIGNOFF|^verdict|^[0-9]+ passed" "$log_dir/spare.log"
-step spare test "$status" -eq 0
-before_def=$final/6_final.def
-after_def=build/iq64/flow/results/asap7/torun_iq64/spare/6_final.def
-step compare python3 scripts/compare_releases.py build/signoff/torun_iq64 $before_def \
-  build/signoff/torun_iq64_eco1 $after_def --names 2.0 2.1
-cat "$log_dir/compare.log"
-step compare_faults bash tests/cases/compare/run.sh build/signoff/torun_iq64 $before_def \
-  build/signoff/torun_iq64_eco1 $after_def
+grep -E "^(PASS|FAIL) |^verdict|^[0-9]+ passed" "$log_dir/eco2_checks.log"
+step eco2_checks test "$status" -eq 0
 
 echo "verdict: $(grep -E "^SIGNOFF " "$log_dir/signoff.log" | tail -1)"
 if [ -n "$failed_steps" ]; then

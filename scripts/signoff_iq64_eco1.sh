@@ -1,7 +1,6 @@
 #!/bin/bash
 # release 2.1: the sign-off command's whole run on torun_iq64_eco1 and the project's own checks on
-# its layout. scripts/signoff_iq64.sh builds the layout and starts this script after the
-# derivative's sign-off run.
+# its layout. scripts/signoff_all.sh starts it once scripts/signoff_iq64.sh has built the layout.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -43,7 +42,7 @@ step floorplan $own DEF=$final/6_final.def openroad -exit -no_init -threads 4 sc
 step clock_report $own RESULTS=$final REPORT=$log_dir/6_clock_report.rpt \
   openroad -exit -no_init -threads 4 scripts/clock_report.tcl
 step vt_mix_final $own DEF=$final/6_final.def openroad -exit -no_init -threads 4 scripts/check_vt_mix.tcl
-step scan_shift $own scripts/scan_shift.sh $final/6_final.v build/iq64_checks/shift_spare
+step scan_shift $own scripts/scan_shift.sh $final/6_final.v build/iq64_checks/shift_spare 2.1
 step reset_sim $own scripts/reset_sim.sh $final/6_final.v build/iq64_checks/reset_spare
 
 # the spare distance check, and its cases that must fail
