@@ -1,7 +1,4 @@
-# THROTTLE_FORCE (CONTROL bit 1) wired from release 2.1's spare cells on a copy of its final
-# database. Every net and pin is found from the registers that the change joins, no cell is
-# added, moved or resized, and only the nets whose pins changed are routed again.
-
+# slow and fast corners
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
