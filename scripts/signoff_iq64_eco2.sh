@@ -72,7 +72,9 @@ step views make iq64-eco2-views
 step check_views make iq64-eco2-check-views
 step liberty_budget python3 scripts/liberty_budget.py build/iq64/views_eco2 --design torun_iq64
 
-echo "verdict: $(grep -E "^SIGNOFF " "$log_dir/signoff.log" | tail -1)"
+if [ "$phase" = all ]; then
+  echo "verdict: $(grep -E "^SIGNOFF " "$log_dir/signoff.log" | tail -1)"
+fi
 if [ -n "$failed_steps" ]; then
   echo "failed:$failed_steps"
 fi

@@ -82,7 +82,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "build/iq64_eco2/source/constraints/func.sdc"
+      "build/iq64/source/constraints/func.sdc"
     ]
   },
   "goal": {
