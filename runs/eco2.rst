@@ -16,7 +16,7 @@ of the derivative's source and synthesizes it with the derivative's script
 and settings (``build/iq64_eco2/synth/torun_iq64.v``, 73,569 cells, 7,436
 registers). Against release 2.0's synthesized netlist (73,373 cells, 7,435
 registers), compared register by register with the cone of gates ahead of
-each register's data pin:
+each register's data pin (``scripts/register_cones.py``):
 
 - one register is new, ``u_regs.throttle_force``;
 - the cone of ``u_throttle.throttled`` gains ``u_regs.throttle_force`` behind
@@ -24,7 +24,7 @@ each register's data pin:
 - the cone of ``u_regs.read_value[1]`` gains ``u_regs.throttle_force``;
 - synthesis rebuilt the shared read multiplexer and the CONTROL decode in
   other gates (``u_regs.read_value[0]`` and ``u_regs.quota_hold`` have other
-  gates with the same inputs and no new register). These are the
+  gates that read the same registers). These are the
   restructuring of a fresh synthesis, which the layout does not follow;
   equivalence proves the functions equal.
 
