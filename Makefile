@@ -292,3 +292,8 @@ iq64-eco2-views: iq64-source
 
 iq64-eco2-check-views: iq64-source
 	$(IQ64_MAKE) VIEWS_INPUT=$(IQ64_ECO2_RESULTS) VIEWS_DIR=$(IQ64_ECO2_VIEWS) check-views
+
+# the proofs of the derivative's surviving mutants and their failing cases on release 2.2's patched copy
+.PHONY: iq64-eco2-mutants
+iq64-eco2-mutants: iq64-eco2-source
+	REGS_ENGINE="scorr; pdr" tests/mutants/run.sh $(ECO2_BUILD)/mutants $(ECO2_SOURCE)

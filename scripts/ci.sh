@@ -64,6 +64,7 @@ derivative_steps() {
   # release 2.2's patched copy, its configuration and its bench
   step iq64_eco2_source make iq64-eco2-source
   step iq64_eco2_function signoff run signoff/torun_iq64_eco2.toml --only lock,design,bench -j 4
+  step iq64_eco2_mutants make iq64-eco2-mutants
 }
 
 # both groups side by side, each with its own log; a step that never reported fails

@@ -1,10 +1,14 @@
 #!/bin/bash
-# tests/mutants/run.sh [OUT]
-# the derivative's surviving mutants must be proved equal to its RTL, and every case that breaks a proof must fail
+# tests/mutants/run.sh [OUT] [SOURCE]
+# the derivative's surviving mutants must be proved equal to its RTL, and every case that breaks a proof must fail.
+# SOURCE is the derivative's source (release 2.0's by default, or release 2.2's patched copy).
+# REGS_ENGINE is the engine of survivor 8's proof: pdr by default, and "scorr; pdr" on release 2.2's copy,
+# where pdr alone did not decide within 1,800 s and scorr first merges the registers that both copies share.
 set -u
 cd "$(dirname "$0")/../.."
 out=${1:-build/iq64/mutants}
-source=build/iq64/source
+source=${2:-build/iq64/source}
+regs_engine=${REGS_ENGINE:-pdr}
 cases=tests/mutants
 
 for tool in yosys yosys-abc patch timeout; do
@@ -83,7 +87,7 @@ run_case ring_node_packets7 none ring_node.ys "bmc3 -F 100" counterexample \
   "script ring_node.ys check; chparam -set PACKET_SPACING 7 ring_node_check; script ring_node.ys aiger"
 
 # survivor 8 under those rules, and the same with a request that may rise one ring cycle sooner
-run_case regs_read_access regs_read_access.patch ring_handshake.ys pdr proved
+run_case regs_read_access regs_read_access.patch ring_handshake.ys "$regs_engine" proved
 run_case regs_read_access_rise3 regs_read_access.patch ring_handshake.ys "bmc3 -F 100" counterexample \
   "script ring_handshake.ys :aiger; chparam -set RISE_SPACING 3 ring_environment; script ring_handshake.ys aiger:"
 
