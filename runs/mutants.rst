@@ -199,3 +199,51 @@ proofs replace a mutant. The proofs cover the functional mode only, from
 registers at zero, and were run on the derivative's copy, not on the release's.
 Neither the bench nor its patch changed, so the bench and coverage checks were
 not run again.
+
+Release 2.2
+-----------
+
+Release 2.2 adds THROTTLE_FORCE to ``iq_regs.sv``, so survivor 8's proof
+reads the patched copy's register unit, whose two copies in the miter now
+hold 268 latches against 266. On that copy pdr alone, the engine of release
+2.0's proof, was still open after the case's limit of 1,800 s. ``scorr``
+ahead of it proves signal correspondence between the copies first and folds
+the registers that the mutant leaves equal, 268 latches to 235, and pdr then
+proves the property in 9 s with an invariant of 974 clauses, which ABC checks.
+The same two commands prove the case on release 2.0's source too (266
+latches, 8 s, a run in a scratch copy of the cases); ``make iq64-mutants``
+keeps pdr alone there, as the table above gives it.
+
+``make iq64-eco2-mutants`` runs every case of the table on release 2.2's
+patched copy, survivor 8's with ``scorr; pdr``. Its run in CI of d07c3d2
+(Yosys 0.69 and its ABC, in a clean clone with an empty HOME) passed all
+eight cases in 150 s:
+
+============================ ============================== ========== ======== ================ =======
+Case                         Change                         Engine     Latches  Result           Time
+============================ ============================== ========== ======== ================ =======
+credit_visit                 survivor 1                     dprove     242      proved           0 s
+credit_visit_round1          inversion in round 1           bmc3       242      frame 2          0 s
+payload_read_enable          survivor 6                     dprove     49,274   proved           34 s
+payload_read_enable_scan     survivor 6, scan_en free       bmc3       49,274   frame 5          1 s
+ring_node                    rules of the ring node         pdr        117      proved           0 s
+ring_node_packets7           packets 7 ring cycles apart    bmc3       117      frame 10         0 s
+regs_read_access             survivor 8                     scorr; pdr 268      proved           9 s
+regs_read_access_rise3       survivor 8, rises 3 apart      bmc3       268      frame 59         0 s
+============================ ============================== ========== ======== ================ =======
+
+.. code-block:: text
+
+   credit_visit            Networks are equivalent.  Time =     0.48 sec
+   payload_read_enable     Networks are equivalent.  Time =    25.87 sec
+   ring_node               Property proved.  Time =     0.15 sec
+   regs_read_access        Property proved.  Time =     9.14 sec
+   regs_read_access_rise3  Output 0 of miter "check" was asserted in frame 59. Time =     0.50 sec
+
+The counterexample of ``regs_read_access_rise3`` is still found in frame 59,
+so the new register does not change the argument: the cases that must fail
+fail on the patched copy as on release 2.0's. The sign-off command's
+``mutants`` check on release 2.2 finds the same three survivors, none of them
+in the new logic, and still counts them, because only its own proofs replace a
+mutant. These proofs, like release 2.0's, cover the functional mode from
+registers at zero.
