@@ -571,7 +571,8 @@ was written. Two serious and three minor findings held.
        (``SIGNOFF PASS torun_iq64_eco1: 29 passed``). The scan and clock
        checks print the spares left out. A plain OpenSTA ``check_setup``
        still lists the 80 clock pins as unclocked (record Release 2.1 spare
-       cells)
+       cells). Release 2.2 narrows the checks' rule to spare flops whose
+       clock pin is tied (finding 37)
    * - 33
      - Tying about 2,000 spare inputs in the entry array, whose M2 and M3
        tracks carry the broadcast wiring, makes the router move neighbouring
@@ -597,8 +598,9 @@ was written. Two serious and three minor findings held.
      - the integration notes' spare chapter, and the ``crossings`` check of
        the later change
      - written: the integration notes' chapter Release 2.1: spare cells,
-       section Metal-only changes. The crossings check of a later change is
-       not run here
+       section Metal-only changes. Release 2.2's flop holds a core-domain
+       register and takes a ``clk`` leaf; its ``crossings`` check passed 8 of
+       8 on the trial layout (record Release 2.2 forced throttle)
    * - 35
      - The grid's lowest row lies in the 16.8 um macro band, where halos and
        channels bar spares, so a cell in a group's centre channel is up to
@@ -622,3 +624,106 @@ was written. Two serious and three minor findings held.
      - the spare distance check's share figure
      - pass: 1.458 um2 a cluster from the cell list, 0.98% of 11,845.1 um2
        of standard cells (make signoff of 28c4001)
+
+Findings on release 2.2's forced throttle
+-----------------------------------------
+
+The plan of release 2.2 was reviewed in the same way before its stage was
+written, against release 2.0's synthesized netlist and the project's checks.
+Three serious and three minor findings held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 16 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - 37
+     - The scan check leaves out every flop named ``spare_``, so the trace of
+       a chain that holds the used spare flop stops at its scan input and the
+       scan step fails, while the clock report drops the flop and no check
+       holds it to an ungated leaf.
+     - serious
+     - The checks leave out only spare flops whose clock pin is on a tie net;
+       a used flop counts in its chain, is measured in the clock report and
+       is held to an ungated ``clk`` leaf.
+     - scan shift and clock report on release 2.2's layout, and the scan
+       check seen to fail on a layout whose used flop is left out of its
+       chain
+     - pass: on release 2.2's layout the scan check traced chain 4 with 661
+       flops and 7,436 of 7,436 scan flops on a chain, the used flop among
+       them and 79 tied spare flops left out; the clock report measured the
+       flop (220.6 ps at SS, -3.0 ps from the mean) and the floorplan check
+       held it to an ungated ``clk`` leaf; the scan check failed on the
+       layout with the flop left out of its chain (660 flops traced, 661
+       stated) and the floorplan check on copies with it unstitched, on a
+       gated clock and missing from the list (make signoff of 977e9ad)
+   * - 38
+     - One Flops column for ``torun_iq64`` cannot serve releases 2.0 and 2.1
+       (chain 4 of 660 flops) and release 2.2 (661) in one ``make signoff``.
+     - serious
+     - The derivative's chain table has a column for releases 2.0 and 2.1
+       and one for release 2.2, and the scan check is told which release it
+       reads.
+     - the scan check on all three layouts in one ``make signoff``, and seen
+       to fail once with the wrong release
+     - pass: the scan check passed on releases 2.0 and 2.1 (chain 4 of 660)
+       and 2.2 (661) in one ``make signoff`` of 977e9ad, and failed when told
+       release 2.1 on release 2.2's layout (661 traced, 660 stated)
+   * - 39
+     - Release 2.1's comparison fails any slack move beyond 3 ps, while a new
+       clock sink and a longer chain move the paths that they touch by more.
+     - serious
+     - For release 2.2 the figures that the change does not touch keep their
+       bounds, and those that it explains (the grown chain's shift setup, the
+       paths into and out of the used spares, the leaf's skew) are shown with
+       their cause and no bound.
+     - the comparison step of ``make signoff`` for release 2.2
+     - pass: every figure that the change does not touch kept its bound
+       (setup at SS +4.70 to +6.39 ps, from the input paths' reference
+       register, the rest under 1 ps); 42 figures that the change explains,
+       seven at each corner in each mode (the grown chain, the used spares
+       and the leaf, setup and hold, and the leaf's skew), over six endpoints
+       and the 25 registers of ``clknet_leaf_61_clk``, were shown with their
+       cause; the comparison's fault cases passed (make signoff
+       of 977e9ad)
+   * - 40
+     - Release 2.1 marks every spare, and the clock, scan-enable and reset
+       nets, not to be touched, and an edit stops on a marked object.
+     - minor
+     - The edit lifts the mark on each cell and net that it joins and sets
+       it again.
+     - the ECO stage's log on the trial
+     - pass: the stage's log lists each connection with the marks that it
+       lifted and set again; on the trial, which is the release's layout,
+       these were the eight spares and ``scan_en_l0_10``, and the stage ran
+       without a refusal (record Release 2.2 forced throttle, section Stage)
+   * - 41
+     - A spare LVT flop on one leaf stitched after a register on another
+       sees up to 23.5 ps of skew at SS against 12.3 ps of hold at FF.
+     - minor
+     - A chain neighbour on an ungated leaf is chosen first; the spare joins
+       that leaf and goes just before it in the chain.
+     - hold at FF on the new scan and data connections in the sign-off
+       timing of ``torun_iq64_eco2``
+     - pass: hold at FF in the sign-off timing of ``torun_iq64_eco2`` is
+       +17.46 ps into the spare flop's scan input, +49.36 ps on its data
+       input and +14.03 ps on the worst path of its leaf; the design's hold
+       at FF stays +12.34 ps in both modes (make signoff of 977e9ad)
+   * - 42
+     - Release 1.1's specification calls bits 31 to 1 of CONTROL ignored on
+       write, so a driver that writes all ones to set QUOTA_HOLD forces the
+       throttle on release 2.2.
+     - minor
+     - The specification and the integration notes state it, and the bench
+       writes all ones to CONTROL and checks the throttle.
+     - the bench case
+     - pass: the interface specification and the integration notes' chapter
+       Release 2.2, section Compatibility, state it; the bench's ``ring`` run
+       writes all ones to CONTROL, reads back 0x3 and sees quotas held and
+       at most two issues a cycle over 400 cycles of traffic, and a copy of
+       the RTL without the OR fails that case

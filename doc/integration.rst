@@ -1100,13 +1100,15 @@ they are, as do all base layers, so a change keeps every cell where it
 stands: it disconnects a spare's inputs from its tie nets, wires them and its
 output to the logic by metal, and leaves unused spares tied.
 
-A spare flop taken into use takes its clock from the nearest ungated leaf of
-its own domain: a leaf of ``clk``, or a leaf of ``ring_clk`` for a register
-of the ring node (design review finding 34). It is stitched by metal into a
-scan chain of that domain, with the cluster's spare inverter after its QN so
-that the chain stays non-inverting, as release 1.1 did with CONTROL; the
-chain's length in these notes then grows by one. Its scan enable joins the
-nearest ``scan_en`` branch of its chain.
+A spare flop taken into use joins its own domain: a leaf of ``clk``, or a
+leaf of ``ring_clk`` for a register of the ring node (design review finding
+34). Its leaf and place in the chain are chosen together: a nearby register
+of that domain on an ungated leaf becomes its chain neighbour, and the spare
+takes that register's leaf and is stitched by metal just ahead of it, so the
+new scan connection sees no skew between leaves (finding 41). The cluster's
+spare inverter after its QN keeps the chain non-inverting, as release 1.1 did
+with CONTROL, and the chain's length in these notes grows by one. Its scan
+enable joins the neighbour's ``scan_en`` branch.
 
 Figures against release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1152,3 +1154,141 @@ constraint file of release 2.1's own: ``constrained``, ``exceptions`` and
 lists the 80 spare clock pins as unclocked register pins; a later change
 that reads its own timing that way should expect them. The clock tree is
 release 2.0's, and the frozen comparison keeps it.
+
+Release 2.2: forced throttle
+----------------------------
+
+Release 2.2 is release 2.1 with THROTTLE_FORCE, bit 1 of CONTROL, made in
+metal alone. Firmware can hold issue at two ports per cycle without an alarm,
+to cap the core's power and to exercise the throttle from the ring. The bit,
+its reset and its latency are given in the interface specification (section
+Throttle and the register map). Ports, pins, outline, clock insertion, the
+base layers and every cell's place are release 2.1's. The change is built by
+the flow's ``eco2`` stage on a copy of release 2.1's final database (``make
+iq64-eco2-gds``) and signed off with ``signoff/torun_iq64_eco2.toml``
+(``torun_iq64_eco2``). Its reference netlist is the derivative's source with
+``eco/torun_iq64_eco2/rtl.patch`` applied, synthesized with the derivative's
+script and settings; no layout is built from it. The stage and its trials are
+in the record Release 2.2 forced throttle.
+
+Forced throttle
+~~~~~~~~~~~~~~~
+
+While THROTTLE_FORCE is 1 the throttle acts exactly as while ``alarm`` is
+high: the throttle register takes ``alarm`` OR the bit at every edge, the
+issue ports allowed alternate between {0, 1} and {2, 3}, and THROTTLE counts
+the throttled cycles. If the core carries out the CONTROL write in cycle W,
+the bit is 1 from cycle W+1 and the issue ports show at most two valid
+micro-ops from cycle W+4, the third cycle after the bit's first, which is the
+latency from ``alarm``. The OR stands ahead of the throttle register, so the
+alarm's own latency is unchanged. The bench measures 3 cycles from the bit's
+first cycle for both (``bench_force_latency_cycles`` and
+``bench_throttle_latency_cycles``). A core reset clears the bit, a ring reset
+alone leaves it, and a core reset during a CONTROL access behaves as for
+QUOTA.
+
+Compatibility
+~~~~~~~~~~~~~
+
+Release 1.1's specification calls bits 31 to 1 of CONTROL ignored on write.
+Firmware written to it that writes all ones to set QUOTA_HOLD therefore
+forces the throttle on release 2.2 as well, and issue falls to two ports per
+cycle until the bit is cleared. Such firmware must write 1 (or any value with
+bit 1 clear) to set QUOTA_HOLD alone. On releases 2.0 and 2.1 bit 1 reads as
+zero and a write of it has no effect.
+
+Spares used
+~~~~~~~~~~~
+
+The change uses eight spares of two clusters; every other spare keeps its
+ties, and the cluster table above lists the cells in use.
+
+=========================== ================= ===========================================
+Spare                       Place (um)        Role
+=========================== ================= ===========================================
+``spare_c00_r03_flop``      11.502, 55.890    THROTTLE_FORCE
+``spare_c00_r03_nor2``      12.042, 54.810    ``write_data[1]`` gated by the core reset
+``spare_c00_r03_ao22``      11.394, 56.160    next state on a CONTROL write or reset
+``spare_c00_r03_inv_b``     11.610, 56.430    the bit from QN to the logic
+``spare_c00_r03_inv_a``     12.690, 55.350    scan inverter ahead of QUOTA_HOLD
+``spare_c00_r03_aoi22``     12.150, 55.350    read data bit 1 at 0x07
+``spare_c00_r03_inv_mux``   11.232, 56.160    read data bit 1, inverted back
+``spare_c03_r03_or2``       72.630, 56.430    ``alarm`` OR THROTTLE_FORCE
+=========================== ================= ===========================================
+
+Cluster c00_r03 stands by the core-domain registers in the west band, next to
+QUOTA_HOLD. The OR comes from cluster c03_r03 by the throttle register's
+input gate, which stands beside the sensor, 78 um west of the register, so the
+``alarm`` net stays short. No net needed a spare buffer: the longest changed
+net is THROTTLE_FORCE itself, 64.7 um with a slew of 96.6 ps at SS in the
+stage's own timing.
+
+The flop keeps the bit in true polarity, and ``inv_b`` gives it to the logic.
+Its clock is ``clknet_leaf_61_clk``, an ungated leaf of ``clk`` that drives
+QUOTA_HOLD and 23 other registers of the register and quota units. It stands
+in scan chain 4 just ahead of QUOTA_HOLD, and ``inv_a`` after its QN keeps the
+chain non-inverting, so chain 4 has 661 flops in release 2.2 (section Scan
+chains of the derivative). The spares use no ``ring_clk`` leaf and no gated
+clock.
+
+Layers
+~~~~~~
+
+The change rewires M1 to M7 and the vias V1 to V6, so it needs 13 new masks.
+M8, M9, V7 and V8, which carry only the power grid, and every base layer are
+release 2.1's. The sign-off command's per-layer comparison on the trial
+layout, which is the release's, found changes on each of M1 to M7 and V1 to
+V6 and none above, and the configuration keeps M8, M9, V7 and V8 frozen. 22
+nets were routed again: the 21 whose pins changed and one neighbour that the
+router moved.
+
+Spare distance
+~~~~~~~~~~~~~~
+
+With cluster c00_r03 in use, the worst distance from a cell of the logic to a
+complete cluster is 25.38 um, at the west edge beside the used cluster
+(``input586`` at 2.46, 56.02 um, nearest to ``spare_c00_r02``). The next
+change starts from this figure and from 78 complete clusters. The 25 um limit
+applies to release 2.1's layout, where the worst is 18.52 um.
+
+Figures against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off runs of releases 2.1 and 2.2 in the same ``make signoff``
+(record Whole sign-off, section Release 2.2):
+
+======================== ============== ============== =====================
+Figure                   Release 2.1    Release 2.2    Bound
+======================== ============== ============== =====================
+setup, func, SS          +4.70 ps       +6.39 ps       3 ps
+setup, func, TT and FF   +101.48,       +100.62,       3 ps
+                         +145.35 ps     +145.11 ps
+hold, func, SS, TT, FF   +25.36, +19.00 as 2.1         3 ps
+                         +12.34 ps
+setup, shift, SS         +234.72 ps     +234.30 ps     3 ps
+hold, shift, FF          +12.34 ps      +12.34 ps      3 ps
+worst slew               250.0 ps       250.0 ps       5 ps
+power                    64.326 mW      64.328 mW      0.5% without leakage
+leakage                  2.433 mW       2.433 mW       0 to +5%
+static drop, VDD         1.14%, 0.71%,  as 2.1         0.05 points
+(macros, cells, sensor)  0.91%
+static drop, VSS         1.81%, 1.10%,  as 2.1         0.05 points
+(macros, cells, sensor)  0.82%
+======================== ============== ============== =====================
+
+Every figure stays within its bound. The worst setup path at each corner is
+release 2.1's (``load_wake_tag`` to the entry array's match registers), with
+the same data path; the input paths start from the register nearest the mean
+clock arrival, and the new sink moved that mean by 0.006 ps at SS, enough to
+change the register (at SS from ``u_dispatch.candidate_valid[3]``, 240.8 ps,
+to ``u_issue.g_port[3].payload_q[10]``, 239.1 ps), so every input path at SS
+starts 1.7 ps earlier. The shift mode's worst path (ring request address to
+a quota register) is 0.4 ps slower from the extraction of wires beside those
+routed again.
+
+The paths that the change explains are shown with no bound and judged by the
+sign-off timing: the grown chain's new scan connection from the spare flop to
+QUOTA_HOLD has +1,017 ps of setup and the one into the spare flop +17.5 ps of
+hold at FF; the flop's own data path +49.4 ps of hold at FF; the paths into
+``read_value[1]`` +199.5 ps of setup at SS; and the skew of
+``clknet_leaf_61_clk`` grew from 0.69 to 0.86 ps at FF with its new sink.

@@ -168,3 +168,22 @@ base layers, M8, M9, V7 and V8 are release 2.1's. The 22 nets routed again are
 the 21 whose pins changed (among them the three tie nets whose spare inputs
 left them) and ``_014703_``, a neighbour that the router moved; the goal
 bounds the count at 24.
+
+Sign-off of the release
+-----------------------
+
+``make signoff`` from a clean checkout of 977e9ad rebuilt release 2.2 from
+release 2.1's final database to the same DEF (da51789a) and ended in
+``SIGNOFF PASS torun_iq64_eco2: 29 passed``, with ``frozen`` 12 of 12 (the
+ten items of the trial and M8, M9, V7 and V8 under ``layers``), goals 10 of 10
+(no cell added, removed, moved or resized, 22 nets routed again of at most
+24), setup +6.39 ps at SS and hold +12.34 ps at FF in both modes, and every
+own check on the layout passing: chain 4 of 661 flops with the used flop,
+the flop on ``clknet_leaf_61_clk`` at 220.6 ps at SS, the spare check with
+eight spares in use and a worst distance of 25.38 um, and the views read back
+(record Whole sign-off, section Release 2.2, with the before-and-after table
+against release 2.1). The release run ``signoff run
+signoff/torun_iq64_eco2.toml --release -j 4`` then ended in the same checkout
+in ``SIGNOFF PASS torun_iq64_eco2: 30 passed; not applicable: antenna,
+rebuilt, levels, faults``, its ``record`` check 20 of 20 against the figures
+that the recorded run had written.

@@ -50,6 +50,24 @@ torun_iq64_eco1,setup_slack_ns,0.004698
 torun_iq64_eco1,synth_cells,73356
 torun_iq64_eco1,timed_endpoints,32672
 torun_iq64_eco1,wire_length_um,1.00046e+06
+torun_iq64_eco2,bench_dependent_issue_gap_cycles,1
+torun_iq64_eco2,bench_dispatch_to_issue_cycles,4
+torun_iq64_eco2,bench_force_latency_cycles,3
+torun_iq64_eco2,bench_issue_per_cycle,4
+torun_iq64_eco2,bench_throttle_latency_cycles,3
+torun_iq64_eco2,cell_area_um2,11845.1
+torun_iq64_eco2,core_area_um2,24660
+torun_iq64_eco2,die_area_um2,26075.1
+torun_iq64_eco2,excepted_endpoints,1224
+torun_iq64_eco2,exceptions,18
+torun_iq64_eco2,hold_slack_ns,0.012341
+torun_iq64_eco2,max_delays_ns,1.176
+torun_iq64_eco2,period_ns,1.176
+torun_iq64_eco2,power_mw,64.3277
+torun_iq64_eco2,setup_slack_ns,0.006387
+torun_iq64_eco2,synth_cells,73552
+torun_iq64_eco2,timed_endpoints,32676
+torun_iq64_eco2,wire_length_um,1.00059e+06
 torun_iq_eco1,bench_dependent_issue_gap_cycles,1
 torun_iq_eco1,bench_dispatch_to_issue_cycles,4
 torun_iq_eco1,bench_issue_per_cycle,4
