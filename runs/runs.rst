@@ -515,3 +515,135 @@ tree on. Areas are the core area.
      - 24,660
      - record Whole sign-off, section Release 2.1 (SIGNOFF PASS
        torun_iq64_eco1: 30 passed, 3,862 s)
+   * - release 2.2 trial 1: the ``eco2`` stage on a copy of release 2.1's
+       final database, the OR from cluster c07_r04 by the throttle register
+     - stage being written, before 97b310c
+     - ECO stage with incremental routing
+     - not kept
+     - not kept
+     - not kept
+     - incremental, 0 unrouted nets
+     - 0 router violations
+     - 24,660
+     - record Release 2.2 forced throttle (THROTTLE_FORCE 167.3 um and
+       312.7 ps of slew at SS; not used)
+   * - release 2.2 trial 2: the OR from cluster c03_r03 by the throttle
+       register's input gate
+     - the stage of 97b310c, which rebuilds the trial's DEF (da51789a)
+     - ECO stage with incremental routing
+     - flow +3.62
+     - 0
+     - +12.60 (FF, flow)
+     - incremental, 21 nets, 0 unrouted
+     - 0 router violations
+     - 24,660
+     - record Release 2.2 forced throttle (every changed net under 150 ps)
+   * - groups of ``torun_iq64_eco2`` on trial 2: structure, crossings,
+       equiv, frozen, rtl, goals, slack; ``frozen`` with every layer listed
+     - the trial layout
+     - groups of ``torun_iq64_eco2``
+     - sign-off +6.39
+     - 0
+     - +12.34 (FF, sign-off)
+     - as above
+     - 0 router violations
+     - 24,660
+     - record Release 2.2 forced throttle (all pass; M1 to M7 and V1 to V6
+       changed, M8, M9, V7, V8 not; 22 nets routed again)
+   * - CI of release 2.2's code, ``make ci`` in a clean clone with an empty
+       HOME
+     - 99d05af
+     - 29 steps, both levels to placement
+     - placed estimates
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - 29 passed in 1,455 s, beside two trial sign-off runs and a ``make
+       signoff``
+   * - ``make signoff`` from a clean checkout, all five configurations
+     - 1c339bb
+     - stopped by the end of its session after three of five sign-off runs
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 19,285 and 24,660
+     - SIGNOFF PASS for ``torun_iq`` (28), ``torun_iq_eco1`` (29) and
+       ``torun_iq64_eco2`` (29) before the stop; its build folder did not
+       survive, so only those verdicts are kept; run again at 977e9ad
+   * - CI, ``make ci`` in a clean clone with an empty HOME and no locked
+       files beside it
+     - 977e9ad
+     - 29 steps, both levels to placement
+     - placed estimates
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - 29 passed in 781 s; the lock check found no locked files and was not
+       applicable
+   * - ``make signoff`` from a clean checkout with no locked files beside it
+     - 977e9ad
+     - stopped after 28 minutes, in the sign-off runs of releases 1.0 and 2.2
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - ``SIGNOFF PASS torun_iq: 27 passed`` with ``lock`` not applicable, so
+       the run was stopped and started again with the locked files beside
+       the checkout
+   * - ``make signoff`` from a clean checkout, all five configurations
+     - 977e9ad
+     - the five layouts to GDS, digests, sign-off of all five, own checks,
+       views of releases 1.1, 2.0, 2.1 and 2.2, releases 2.1 and 2.2 each
+       against the one before
+     - sign-off +17.4 (1.0), +18.4 (1.1), +5.8 (2.0), +4.7 (2.1), +6.4 (2.2)
+     - 0 for all five
+     - +12.7, +12.7, +12.3, +12.3, +12.3 (FF, sign-off)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 19,285 and 24,660
+     - record Whole sign-off, section Release 2.2 (SIGNOFF PASS for all
+       five, final DEFs equal to the digests, 31 steps in 5,902 s, peak
+       memory 43.1 GB with CI beside it)
+   * - CI with the mutant proofs on release 2.2's copy, ``make ci`` in a
+       clean clone with an empty HOME and no locked files beside it
+     - d07c3d2
+     - 30 steps, both levels to placement
+     - placed estimates
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - 30 passed in 1,037 s beside ``make signoff`` of 977e9ad; survivor 8
+       proved in 9 s on release 2.2's copy (record Mutants and coverage,
+       section Release 2.2)
+   * - release run of ``torun_iq64_eco2``, ``signoff run
+       signoff/torun_iq64_eco2.toml --release -j 4``
+     - 977e9ad
+     - whole sign-off with the release bars
+     - sign-off +6.39
+     - 0
+     - +12.34 (FF, sign-off)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 24,660
+     - record Whole sign-off, section Release 2.2 (SIGNOFF PASS
+       torun_iq64_eco2: 30 passed, 2,558 s)
+   * - the same release run again, alone, with the machine's memory sampled
+     - 977e9ad
+     - whole sign-off with the release bars
+     - sign-off +6.39
+     - 0
+     - +12.34 (FF, sign-off)
+     - as above
+     - 0 router violations; deck clean but for stock rules
+     - 24,660
+     - record Whole sign-off, section Release 2.2 (SIGNOFF PASS torun_iq64_eco2: 30 passed, 2,599 s, peak memory 22.8 GB)

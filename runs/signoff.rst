@@ -590,3 +590,181 @@ signoff`` ran: ``SIGNOFF PASS torun_iq64_eco1: 30 passed; not applicable:
 antenna, rebuilt, levels, faults`` after 3,862 s (64.4 min). Its ``record``
 check passed 19 of 19 items against the figures that the recorded run had
 just written, and ``frozen`` 9 of 9.
+
+Release 2.2
+-----------
+
+``make signoff`` from a clean checkout of 977e9ad, with the locked files
+beside it and an empty HOME, rebuilt releases 1.0, 1.1, 2.0, 2.1 and 2.2, ran
+the sign-off command on all five configurations with ``--record``, the
+project's own checks on all five layouts, and the views of releases 1.1, 2.0,
+2.1 and 2.2. It passed all 31 steps in 5,902 s (98.4 min), the derivative's
+eighteen counted as one, release 2.2's two phases as two of those eighteen,
+and release 2.1's thirteen as one:
+
+.. code-block:: text
+
+   PASS layout (219 s)
+   PASS layout_eco1 (66 s)
+   SIGNOFF PASS torun_iq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS torun_iq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   DONE derivative, exit 0 (3137 s more)
+     PASS layout (373 s)
+     PASS spare_layout (48 s)
+     PASS eco2_layout (69 s)
+     PASS eco2 (2477 s)
+       SIGNOFF PASS torun_iq64_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     PASS signoff (2437 s)
+     SIGNOFF PASS torun_iq64: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     PASS mutant_proofs (198 s)
+       PASS floorplan (12 s)
+       PASS clock_report (121 s)
+       PASS vt_mix_final (6 s)
+       PASS scan_shift (11 s)
+       PASS scan_shift_faults (54 s)
+       PASS floorplan_faults (173 s)
+       PASS reset_sim (1 s)
+       PASS spares (4 s)
+       PASS views (56 s)
+       PASS check_views (33 s)
+       PASS liberty_budget (1 s)
+       11 passed, 0 failed
+     PASS eco2_checks (0 s)
+     18 passed, 0 failed
+   DONE release 2.1, exit 0 (0 s more)
+       PASS signoff (2515 s)
+       SIGNOFF PASS torun_iq64_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+       13 passed, 0 failed
+   PASS compare (3 s)
+   PASS compare_faults (9 s)
+   PASS compare_eco2 (9 s)
+   PASS compare_eco2_faults (37 s)
+   PASS release 1.0: build/flow/results/asap7/torun_iq/eco/6_final.def is 58a51c05...
+   PASS release 1.1: build/flow/results/asap7/torun_iq/eco1/6_final.def is c77b4aa7...
+   PASS release 2.0: build/iq64/flow/results/asap7/torun_iq64/eco/6_final.def is 4d988c34...
+   PASS release 2.1: build/iq64/flow/results/asap7/torun_iq64/spare/6_final.def is 383b14bc...
+   PASS release 2.2: build/iq64/flow/results/asap7/torun_iq64/eco2/6_final.def is da51789a...
+   peak memory in use 43112 MB of 48330 MB, in 5902 s
+   31 passed, 0 failed
+
+All five final DEFs equal the digests in ``runs/release_defs.sha256``.
+Release 2.2's frozen comparison against release 2.1's final layout kept
+ports, pins, pin order, outline, placement, base layers, clock tree and the
+wires of M8, M9, V7 and V8 (12 of 12 items, no ``frozen.except`` name
+unused), noting that its exception allowed one change under the clock tree,
+the used flop's clock pin. Its goals passed with no cell added, removed,
+moved or resized and 22 nets routed again (at most 24). Equivalence proved
+349 of 349 outputs, 7,468 of 7,468 registers' next states, 7,436 clocks and
+resets and 1,703 macro inputs against the reference netlist, the spare flop,
+which keeps its name, paired with ``u_regs.throttle_force`` with no setting
+and no renamed cell; ``crossings`` passed 8 of
+8 with the new register among the 2,633 paths qualified by the ring request.
+
+Schedule. Each sign-off run had its thread count pinned: ``-j 8`` for
+releases 1.0 and 1.1, ``-j 4`` for the derivative's three. No more than two
+ran at once:
+
+================ ========== ========== ========== =======
+Run              Threads    Start      End        Time
+================ ========== ========== ========== =======
+torun_iq         8          13:09:32   13:28:53   1,167 s
+torun_iq64_eco2  4          13:13:02   13:54:11   2,474 s
+torun_iq_eco1    8          13:28:59   13:44:18   925 s
+torun_iq64_eco1  4          13:44:24   14:26:11   2,515 s
+torun_iq64       4          13:55:00   14:35:37   2,437 s
+================ ========== ========== ========== =======
+
+Memory in use on the whole machine, sampled every 30 s, peaked at 43.1 GB of
+47.2 GB at 13:18:47, while CI of d07c3d2 ran in another clone beside the
+runs of releases 1.0 and 2.2 (13:17 to 13:35). With the two sign-off runs
+alone the highest sample was 39.4 GB (13:48:48, releases 2.1 and 2.2). The
+derivative's layouts took 495 s, the five layouts and the releases' own
+checks ran beside the sign-off runs, and the run ended 7 minutes after the
+last sign-off run.
+
+Release 2.2 against release 2.1, both from this run (``make signoff``'s
+``compare_eco2`` step, ``scripts/compare_releases.py --used``):
+
+.. code-block:: text
+
+   figure                                  2.1        2.2    change  bound
+   setup func SS (ps)                     4.70       6.39     +1.69  3 ps
+   hold func SS (ps)                     25.36      25.36     +0.00  3 ps
+   setup func TT (ps)                   101.48     100.62     -0.87  3 ps
+   hold func TT (ps)                     19.00      19.00     +0.00  3 ps
+   setup func FF (ps)                   145.35     145.11     -0.25  3 ps
+   hold func FF (ps)                     12.34      12.34     +0.00  3 ps
+   setup shift SS (ps)                  234.72     234.30     -0.42  3 ps
+   hold shift SS (ps)                    25.36      25.36     +0.00  3 ps
+   setup shift TT (ps)                  531.36     531.06     -0.30  3 ps
+   hold shift TT (ps)                    19.00      19.00     +0.00  3 ps
+   setup shift FF (ps)                  691.07     690.86     -0.21  3 ps
+   hold shift FF (ps)                    12.34      12.34     +0.00  3 ps
+   worst slew (ps)                      250.00     250.00     +0.00  5 ps
+   power without leakage (mW)            61.89      61.90     +0.00  0.5%
+   leakage (mW)                           2.43       2.43     +0.00  0 to +5%
+   macro power (mW)                      40.63      40.63     +0.00  shown
+   power (mW)                            64.33      64.33     +0.00  shown
+   drop VDD macros (%)                    1.13       1.13     +0.00  0.05 points
+   drop VDD cells (%)                     0.71       0.71     +0.00  0.05 points
+   drop VDD sensor pins (%)               0.91       0.91     +0.00  0.05 points
+   drop VSS macros (%)                    1.81       1.81     +0.00  0.05 points
+   drop VSS cells (%)                     1.10       1.10     +0.00  0.05 points
+   drop VSS sensor pins (%)               0.82       0.82     +0.00  0.05 points
+
+   explained by the change: 6 endpoints in and after the used spares and 25 registers on clknet_leaf_61_clk, shown with no bound and judged by the sign-off timing
+   setup func SS, grown chain (ps)           1038.49    1017.29    -21.20  after spare_c00_r03_flop, spare_c00_r03_flop/QN to u_regs.quota_hold$_SDFFE_PP0P_/SI
+   setup func SS, used spares (ps)            268.26     199.53    -68.73  after spare_c00_r03_flop, u_issue.g_port[1].read_thread_q[1]$_DFF_P_/QN to u_regs.read_value[1]$_DFFE_PP_/D
+   setup func SS, leaf (ps)                    71.29      72.17     +0.89  on clknet_leaf_61_clk with new sink spare_c00_r03_flop, ...
+   hold func FF, grown chain (ps)              16.75      17.46     +0.71  into spare_c00_r03_flop, u_quota.quota_value[6]$_SDFFE_PP0P_/QN to spare_c00_r03_flop/SI
+   hold func FF, used spares (ps)              54.26      49.36     -4.90  into spare_c00_r03_flop, spare_c00_r03_flop/QN to spare_c00_r03_flop/D
+   hold func FF, leaf (ps)                     14.19      14.03     -0.16  on clknet_leaf_61_clk with new sink spare_c00_r03_flop, ...
+   skew clknet_leaf_61_clk func FF (ps)         0.69       0.86     +0.16  new sink spare_c00_r03_flop
+   (the same seven figures at every other corner and in the shift mode)
+   PASS compare: every figure of 2.2 within its bound of 2.1
+
+Power was 64.3260 and 64.3277 mW (+1.7 uW) and leakage 2.4326 mW in both:
+the used spares leaked in release 2.1 already, and their switching is the
+rest. The worst slew stays at the scan enable pin of the same clock gate in
+the entry array. Release 2.2's worst setup path at every corner is release
+2.1's (``load_wake_tag[12]`` to ``u_entry_array.high_match[171]`` at SS),
+with the same cell delays. The port budgets count the input paths
+from the register nearest the mean clock arrival (``-reference_pin``). The
+new sink moved that mean from 221.699 to 221.705 ps at SS, and the register
+nearest it changed from ``u_dispatch.candidate_valid[3]`` (240.8 ps) to
+``u_issue.g_port[3].payload_q[10]`` (239.1 ps), so every input path at SS
+starts 1.7 ps earlier; at TT and FF the reference register changed in the
+same way. The shift mode's worst path, ``u_ring_node.request_address[1]`` to
+``u_quota.peak_count[21]``, has the same cells; its loads moved by up to
+0.04 fF where neighbouring wires were routed again, which adds 0.4 ps. Hold,
+static drop and the clock and port skew (23.53 and 12.64 ps) are unchanged
+to the printed digits.
+
+The figures that the change explains are those of the six endpoints in and
+after the used spares and of the 25 registers on the flop's leaf. The grown
+chain's new scan connection, from the spare flop's QN through ``inv_a`` to
+QUOTA_HOLD, replaced ``u_quota.quota_value[6]`` to QUOTA_HOLD; its setup is
+lower by 21.2 ps at SS and over 1 ns in either mode. The paths into
+``read_value[1]`` now pass the AOI22 and the inverter of the read-back and
+have 199.5 ps of setup at SS. Hold into the spare flop is +17.46 ps at FF on
+its scan input and +49.36 ps on its data input, and the leaf's skew grew by
+0.16 ps with its 25th sink. ``compare_eco2_faults`` passed its six cases on
+these two runs: the comparison fails on a figure moved beyond its bound and
+on a missing figure, shows a used spare's path 20 ps lower with no bound, and
+fails on the worst path outside the change 5 ps lower.
+
+The release run ``signoff run signoff/torun_iq64_eco2.toml --release -j 4``
+ran in the same checkout into a folder of its own, started at 14:27:50 when
+release 2.1's recorded run had ended and beside the derivative's last
+recorded run and the own checks: ``SIGNOFF PASS torun_iq64_eco2: 30 passed;
+not applicable: antenna, rebuilt, levels, faults`` after 2,558 s (42.6 min).
+Its ``record`` check passed 20 of 20 items against the figures that the
+recorded run had just written, ``frozen`` 12 of 12 and ``goals`` 10 of 10.
+Its memory was sampled only as part of the machine's while ``make signoff``
+ran (30.3 GB at most, 14:27 to 14:42), so the same release run was started
+again alone at -j 4, with the machine's memory in use sampled every 30 s:
+``SIGNOFF PASS torun_iq64_eco2: 30 passed; not applicable: antenna,
+rebuilt, levels, faults`` again after 2,599 s (43.3 min), ``record`` 20 of
+20, with at most 22.8 GB of 47.2 GB in use (15:21, in the timing groups),
+against 0.55 GB before it started.
+
