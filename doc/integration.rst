@@ -23,20 +23,21 @@ bc1944d, with the release 1.1 layout in
 Release 1.1
 -----------
 
-Release 1.1 is the block delivered now. It adds one register, CONTROL at ring
-address 0x07, whose bit QUOTA_HOLD lets firmware run its own quota policy from
-STALLS and PEAK while the quota unit's moves are held off. Its rule is in the
-interface specification, sections Quota unit and Registers. The change was
-made as a functional ECO on the routed database of release 1.0, so the
-outline, every pin and its place in the pin order, the place of every cell of
-release 1.0 and the clock tree are those of release 1.0. The sign-off
-command's frozen comparison of the two layouts found them equal, apart from
-the CONTROL flop as a new sink of the ``clk`` tree (make signoff, bc1944d).
-Figures below are those of release 1.1 where a run of bc1944d is named, and
-those of release 1.0 (e17d88d) elsewhere, where the ECO changed nothing.
-The last two columns give the derivative ``torun_iq64`` of release 2.0
-(section Derivative torun_iq64) and release 2.1, the same layout with spare
-cells (section Release 2.1: spare cells).
+Release 1.1 is the last release of the 48-entry block ``torun_iq``; releases
+2.0 to 2.2 are of the derivative ``torun_iq64``. Release 1.1 adds one
+register, CONTROL at ring address 0x07, whose bit QUOTA_HOLD lets firmware run
+its own quota policy from STALLS and PEAK while the quota unit's moves are
+held off. Its rule is in the interface specification, sections Quota unit and
+Registers. The change was made as a functional ECO on the routed database of
+release 1.0, so the outline, every pin and its place in the pin order, the
+place of every cell of release 1.0 and the clock tree are those of release
+1.0. The sign-off command's frozen comparison of the two layouts found them
+equal, apart from the CONTROL flop as a new sink of the ``clk`` tree (make
+signoff, bc1944d). Figures below are those of release 1.1 where a run of
+bc1944d is named, and those of release 1.0 (e17d88d) elsewhere, where the ECO
+changed nothing. The last two columns give the derivative ``torun_iq64`` of
+release 2.0 (section Derivative torun_iq64) and release 2.1, the same layout
+with spare cells (section Release 2.1: spare cells).
 
 ========================== ============================ ============================ ========================= ==========================
 Item                       Release 1.0 (e17d88d)        Release 1.1 (bc1944d)        ``torun_iq64`` (4066251)  Release 2.1 (28c4001)
@@ -264,20 +265,24 @@ Reset          Domain       Minimum low time  While the domain is in reset
 ============== ============ ================= =========================================
 
 The internal reset follows its pin by two rising edges of its own clock when
-asserted and when released. Outputs are at their reset values from the cycle
-after the first edge of the internal reset until the domain leaves reset.
+asserted and when released: with the pin first sampled low at edge a, outputs
+are at their reset values from cycle a+3, and with it first sampled high at
+edge b, cycle b+2 is the first cycle out of reset (interface specification,
+section Resets).
 
 At power-up both resets are applied together, with both clocks running, each
 for at least its minimum. The specification does not order their release.
-After ``rst_n`` is released, the first credits are granted in the first core
-cycle out of reset and shown on ``credit_count`` in the cycle after, so
-rename can dispatch from the third cycle after the internal reset ends. After
+After ``rst_n`` is released, the first credits are granted in cycle b+2 and
+shown on ``credit_count`` in b+3, so rename can dispatch from b+4. After
 ``ring_rst_n`` is released, the first byte that the node accepts is the one
-at the pins in the first ring cycle out of reset. While the ring side sees
-the core reset, packets for this node leave unacknowledged, so a ring
-controller that starts the ring before the core must expect its first
-accesses to be refused. An access that meets either reset boundary is
-either carried out and acknowledged, or neither.
+at the pins in ring cycle b+2. While the ring side sees the core reset,
+packets for this node leave unacknowledged, so a ring controller that starts
+the ring before the core must expect its first accesses to be refused. An
+access that meets the end of either reset is either carried out and
+acknowledged, or neither. One that meets the start of a core reset may be
+carried out whether or not it is acknowledged, and the reset then clears the
+register. One that meets the start of a ring reset may be carried out, and its
+packet is lost.
 
 A reset of one domain alone assumes that the other domain has been reset
 since power-up.
@@ -520,9 +525,12 @@ command's bench check and the netlist ones from its gate-level simulation of
 the final netlist, which starts each run from three random states and from
 all ones. In each phase of the random runs the sensor's supply level then
 moves to a random code from 30 to 63 for 100 to 300 cycles, which raises the
-alarm wherever that code lies below the threshold. The testbench keeps its
-record of issues from the rise of every alarm until the alarm has been
-judged, however long it lasts.
+alarm wherever that code lies below the threshold. The testbench of releases
+1.0 and 1.1 keeps its record of issues from the rise of an alarm until the
+alarm has been judged, except in the cycle in which an alarm longer than 200
+cycles falls: there it drops the record of the cycle 200 cycles before, so it
+would judge and measure such an alarm only from that gap (section Derivative
+torun_iq64, Throttle latency). Release 1.0's runs have no alarm that long.
 
 The alarm path starts at the sensor's ``alarm`` pin, 250 ps after the clock
 edge at every corner (275 ps late and 225 ps early with the doubled derate),

@@ -343,7 +343,8 @@ Tag reuse after a flush. A destination tag of a micro-op removed by a flush in
 cycle F may appear in a micro-op dispatched in cycle F+5 or later, not earlier.
 A three-cycle micro-op granted in F+1 broadcasts in F+3, and a consumer
 dispatched in F+5 compares with the buses from F+4 on, so it can't be woken by
-that stale broadcast.
+that stale broadcast. The load buses give no wakeup after cycle F+3 for a load
+that a flush in F removes or whose result the load pipe discards.
 
 Throttle
 --------
@@ -416,6 +417,7 @@ moves entries between threads by this rule:
 
 The rule uses the quotas of cycle L+1. If the ring writes a QUOTA register in
 cycle L+1, the write takes effect and the move of that interval is not made.
+A write of INTERVAL in L+1 leaves that move as it is.
 With INTERVAL at 0 no interval ends, nothing is counted and nothing moves.
 Credits already granted are not taken back when a quota falls, and the thread
 gets no new credits until its headroom is positive again.
@@ -527,25 +529,28 @@ write's request rises at the end of cycle 6 and a read's at the end of cycle 2.
 In simulation, where a synchronizer takes exactly two edges, the core performs
 the access at the third rising edge of ``clk`` strictly after the ring edge
 that raised the request, and a write is seen by the core logic from the cycle
-after that edge. In silicon a synchronizer may take one edge more. The command byte leaves
-with the acknowledge only if the ring side has seen the acknowledge by the end
-of ring cycle 11, which at the specified clock rates leaves several cycles to
-spare.
+after that edge. The ring side lowers the request at the third ring edge
+strictly after the acknowledge rises, and the core lowers the acknowledge at
+the third rising edge of ``clk`` strictly after the request falls. In silicon a
+synchronizer may take one edge more when its input changes at its first edge.
+With each crossing bounded to one core period, a handshake still ends within
+eight ring cycles. The command byte leaves with the acknowledge only if the
+ring side has seen the acknowledge by the end of ring cycle 11, which at the
+specified clock rates leaves several cycles to spare.
 
-Spacing. Two frame bits are at least six ring cycles apart.
-Consecutive packets addressed to this node start at least eight ring cycles
-apart, because a four-phase handshake takes up to eight ring cycles. A request
-that can't be raised by the end of ring cycle 6, because the handshake before
-it has not ended, is dropped: the access is not carried out and is not
-acknowledged. A request that waits for the handshake before it rises at the
-end of the ring cycle in which the ring side sees the acknowledge low through
-its synchronizer. A request that falls due while the ring side sees the core
-reset waits in the same way, up to the end of cycle 6. Once the ring side sees
-the core reset, it sets no acknowledge bit that it has not yet sent, even for
-an access that the core carried out, because the reset clears the register.
-After a core reset the core side performs no access until it has seen the
-request low, so a request left high across the reset is never carried out
-later.
+Spacing. Two frame bits are at least six ring cycles apart. Consecutive packets
+addressed to this node start at least eight ring cycles apart, because a
+four-phase handshake takes up to eight ring cycles. These spacings hold at the
+pins, across a ring reset as well. A request that can't be raised by the end of
+ring cycle 6, because the handshake before it has not ended, is dropped: the
+access is not carried out and is not acknowledged. A request that waits for the
+handshake before it rises at the third ring edge strictly after the acknowledge
+falls. A request that falls due while the ring side sees the core reset waits
+in the same way, up to the end of cycle 6. Once the ring side sees the core
+reset, it sets no acknowledge bit that it has not yet sent, even for an access
+that the core carried out, because the reset clears the register. After a core
+reset the core side performs no access until it has seen the request low, so a
+request left high across the reset is never carried out later.
 
 Resets
 ------
@@ -554,36 +559,43 @@ Each reset is synchronized in its own domain and then acts synchronously.
 ``rst_n`` must stay low for at least eight ``clk`` cycles and ``ring_rst_n``
 for at least four ``ring_clk`` cycles, with both clocks running. Eight core
 cycles are more than two ring cycles, so the ring side always sees a core
-reset. The internal reset
-follows its pin by two rising edges of its clock when asserted and when
-released. While a domain is in internal reset no port of that domain accepts a
-transfer, and its outputs are at their reset values from the cycle after the
-first edge of the internal reset until the domain leaves reset.
+reset. The internal reset follows its pin by two rising edges of its clock when
+asserted and when released. With the pin first sampled low at edge a, the
+domain's outputs are at their reset values from cycle a+3. With the pin first
+sampled high at edge b, cycle b+2 is its first cycle out of reset. While a
+domain is in internal reset no port of that domain accepts a transfer, and its
+outputs stay at their reset values until its first cycle out of reset.
 
 At power-up both resets are applied. A reset of one domain alone, as below,
 assumes that the other domain has been reset since power-up.
 
 Core reset alone. While the core domain is in reset every entry is empty, no
 credits are granted (``credit_count`` is 0), every unspent credit is dropped at
-both ends, the bank order restarts at bank 0, the issue and issued-tag outputs
-are 0, dispatch lanes, flushes, load wakeups and load cancels are ignored, and
-every register takes its reset value. The ring keeps forwarding bytes with the
-fixed latency. The ring side sees the core reset through a synchronizer; while
-it sees it, it raises no request, withdraws a pending one, and the packets
-addressed to this node leave unacknowledged and unchanged except for the node
-number. The first credits after the core reset ends are granted in the first
-cycle out of reset and shown in the cycle after.
+both ends and every thread's count of quiet cycles restarts, the bank order
+restarts at bank 0, the issue and issued-tag outputs are 0, dispatch lanes,
+flushes, load wakeups and load cancels are ignored, and every register takes
+its reset value. The ring keeps forwarding bytes with the fixed latency. The
+ring side sees the core's internal reset through its synchronizer, from the
+second ring edge strictly after the internal reset rises to the second strictly
+after it falls; while it sees it, it raises no request, withdraws a pending
+one, and the packets addressed to this node leave unacknowledged and unchanged
+except for the node number. The first credits after the core reset ends are
+granted in the first cycle out of reset and shown in the cycle after.
 
-Ring reset alone. From the cycle after the first edge of the ring domain's
-internal reset until it ends, ``ring_out_data`` and ``ring_out_frame`` are 0, incoming bytes are discarded and the bytes in flight
-are lost. A pending request is withdrawn. A write whose request was already
-seen by the core may have been carried out, and its packet is lost either way.
-The core domain runs on, and its registers keep their values. The first byte
-accepted after the ring reset ends is the one at the pins in the first ring
-cycle out of reset.
+Ring reset alone. With ``ring_rst_n`` first sampled low at ring edge a and
+first sampled high at ring edge b, ``ring_out_data`` and ``ring_out_frame`` are
+0 from ring cycle a+3 to b+2, incoming bytes are discarded and the bytes in
+flight are lost. A pending request is withdrawn. A write whose request was
+already seen by the core may have been carried out, and its packet is lost
+either way. The core domain runs on, and its registers keep their values. The
+first byte accepted after the ring reset ends is the one at the pins in ring
+cycle b+2.
 
-An access that meets either reset boundary has a free outcome: it is either
-carried out and acknowledged, or neither.
+An access that meets the end of either reset is either carried out and
+acknowledged, or neither. One that meets the start of a core reset may be
+carried out whether or not it is acknowledged, and the reset then clears the
+register. One that meets the start of a ring reset may be carried out, and its
+packet is lost.
 
 Release 1.1 gives CONTROL the reset behaviour of a QUOTA register. A core
 reset clears QUOTA_HOLD, so the quota unit moves entries again from the first
